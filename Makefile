@@ -41,7 +41,7 @@ split_flow = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/tbe_split/config.mk WORK_HOME=$(
              VERILOG_FILES="$(abspath $(SPLIT_SOURCES))"
 top_flow = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/tbe/config.mk WORK_HOME=$(TOP) VERILOG_FILES="$(abspath $(TOP_SOURCES))"
 # the top's synthesis keeps the partition as a black box and needs no views
-top_synth = $(top_flow) BLOCK_LEFS= BLOCK_SLOW_LIBS= BLOCK_FAST_LIBS= BLOCK_TYP_LIBS=
+top_synth = $(top_flow) BLOCK_LEFS= BLOCK_SLOW_LIBS= BLOCK_FAST_LIBS= BLOCK_TYP_LIBS= BLOCK_GDS=
 
 FLOORPLAN_SCRIPTS := flow/common.mk flow/pins.tcl flow/pdn.tcl flow/partition_pins.tcl flow/scan_replace.tcl \
                      flow/make_tracks.tcl flow/fastroute.tcl
@@ -76,7 +76,7 @@ $(SPLIT)/place.hash: $(SPLIT)/floorplan.done FORCE
 $(SPLIT)/cts.hash: $(SPLIT)/place.done FORCE
 	@$(STAMP) $@ $(SPLIT)/place.hash flow/pre_cts.tcl flow/post_cts.tcl
 $(SPLIT)/grt.hash: $(SPLIT)/cts.done FORCE
-	@$(STAMP) $@ $(SPLIT)/cts.hash flow/post_grt.tcl
+	@$(STAMP) $@ $(SPLIT)/cts.hash flow/pre_grt.tcl flow/post_grt.tcl
 $(SPLIT)/route.hash: $(SPLIT)/grt.done FORCE
 	@$(STAMP) $@ $(SPLIT)/grt.hash
 $(SPLIT)/final.hash: $(SPLIT)/route.done FORCE
@@ -128,6 +128,11 @@ $(VIEWS)/views.done: $(VIEWS)/views.hash
 	echo $(VIEW_STAGE) > $(VIEWS)/stage.txt
 	touch $@
 
+# the partition's layout, which the top's GDS takes in
+$(VIEWS)/tbe_split.gds: $(SPLIT)/final.done
+	mkdir -p $(VIEWS)
+	cp $(SPLIT_RESULTS)/6_final.gds $@
+
 # top
 $(TOP)/synth.hash: FORCE
 	@$(call STAMP,$(TOP_SOURCES)) $@ $(TOP_SOURCES) flow/synth.mk flow/synth.tcl flow/tbe/config.mk
@@ -144,11 +149,11 @@ $(TOP)/place.hash: $(TOP)/global_place.done FORCE
 $(TOP)/cts.hash: $(TOP)/place.done $(VIEWS)/views.done FORCE
 	@$(STAMP) $@ $(TOP)/place.hash flow/pre_cts.tcl flow/post_cts.tcl flow/tbe/repair.mk $(LIBS)
 $(TOP)/grt.hash: $(TOP)/cts.done FORCE
-	@$(STAMP) $@ $(TOP)/cts.hash flow/post_grt.tcl
+	@$(STAMP) $@ $(TOP)/cts.hash flow/pre_grt.tcl flow/post_grt.tcl
 $(TOP)/route.hash: $(TOP)/grt.done FORCE
 	@$(STAMP) $@ $(TOP)/grt.hash
-$(TOP)/final.hash: $(TOP)/route.done FORCE
-	@$(STAMP) $@ $(TOP)/route.hash
+$(TOP)/final.hash: $(TOP)/route.done $(VIEWS)/tbe_split.gds FORCE
+	@$(STAMP) $@ $(TOP)/route.hash $(VIEWS)/tbe_split.gds
 
 $(TOP)/synth.done: $(TOP)/synth.hash
 	$(top_synth) clean_synth do-yosys-canonicalize do-yosys

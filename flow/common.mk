@@ -21,7 +21,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/partition_pins.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.06
 
 # placement
 export PLACE_DENSITY := $(shell $(PYTHON_EXE) $(FLOW_DIR)/floorplan.py --level $(DESIGN_NAME) --density)
@@ -43,6 +43,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export TBE_REPAIR_ARGS ?=
 
 # global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
 # routing and finishing

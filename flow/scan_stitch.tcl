@@ -55,7 +55,27 @@ proc end_chain {port net} {
     set sink [port_sink $port]
     set old [$sink getNet]
     $sink disconnect
-    $sink connect $net
+    if {[string match *dbBTerm* $sink]} {
+        # No output buffer stands at a port that the RTL tied low (the
+        # partition's scan_out), so the chain's last flop would drive the
+        # port directly. A buffer at the port takes its place.
+        set block [ord::get_db_block]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_[regsub -all {\W} $port _]"]
+        set box [$sink getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 10000)}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 10000)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set port_net [odb::dbNet_create $block "scan_out_port_[regsub -all {\W} $port _]"]
+        $sink connect $port_net
+        [$buffer findITerm X] connect $port_net
+        [$buffer findITerm A] connect $net
+        global_connect
+        puts "scan: buffer [$buffer getName] at port $port"
+    } else {
+        $sink connect $net
+    }
     if {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
         set driver [lindex [$old getITerms] 0]
         set inst [$driver getInst]

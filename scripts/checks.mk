@@ -25,13 +25,14 @@ SPLIT_CHECK_NETLIST ?= $(CHECKS)/netlists/tbe_split_$(SPLIT_CHECK_STAGE).v
 endif
 
 .PHONY: check-scripts check-latency check-utilization check-clocks check-flat-timing check-scan check-power-down \
-        check-scripts-selftest check-latency-selftest check-utilization-selftest check-clocks-selftest \
-        check-flat-timing-selftest check-scan-selftest check-power-down-selftest check-power-down-fault
+        check-power-taps power-taps check-scripts-selftest check-latency-selftest check-utilization-selftest \
+        check-clocks-selftest check-flat-timing-selftest check-scan-selftest check-power-down-selftest \
+        check-power-taps-selftest check-power-down-fault
 
 # every check runs, and the target fails if any of them failed
 check-scripts:
 	@failed=; \
-	for check in latency utilization clocks flat-timing scan power-down; do \
+	for check in latency utilization clocks flat-timing scan power-down power-taps; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
@@ -62,6 +63,17 @@ check-power-down: $(TOP_CHECK_NETLIST) $(SPLIT_CHECK_NETLIST)
 	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/check_power_down.py --top $(TOP_CHECK_NETLIST) \
 	    --split $(SPLIT_CHECK_NETLIST) --build $(CHECKS)/power
 
+# Sign-off feeds the top's supplies at the taps in signoff/tbe.power.toml,
+# which are made from the floorplan's grid. Run power-taps again whenever the
+# grid or the outline changes.
+POWER_TAPS_DB ?= $(call CHECK_RESULTS,tbe)/2_floorplan.odb
+POWER_TAPS = openroad -python -no_splash -threads 1 -exit $(CHECK_ROOT)/scripts/power_taps.py
+power-taps:
+	$(POWER_TAPS) --db $(POWER_TAPS_DB) --out $(CHECK_ROOT)/signoff/tbe.power.toml
+
+check-power-taps:
+	$(POWER_TAPS) --db $(POWER_TAPS_DB) --check $(CHECK_ROOT)/signoff/tbe.power.toml
+
 $(CHECKS)/netlists/tbe_$(CHECK_STAGE).v: $(TOP_CHECK).odb
 	mkdir -p $(dir $@)
 	NETLIST_DB=$< NETLIST_OUT=$@ openroad -no_splash -threads 1 -exit $(CHECK_ROOT)/scripts/write_netlist.tcl
@@ -72,7 +84,8 @@ $(CHECKS)/netlists/tbe_split_$(SPLIT_CHECK_STAGE).v: $(SPLIT_CHECK).odb
 
 # self-tests: each check must reject every bad input in tests/cases
 check-scripts-selftest: check-latency-selftest check-utilization-selftest check-clocks-selftest \
-                        check-flat-timing-selftest check-scan-selftest check-power-down-selftest
+                        check-flat-timing-selftest check-scan-selftest check-power-down-selftest \
+                        check-power-taps-selftest
 
 check-latency-selftest:
 	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/check_latency.py --selftest $(CHECK_ROOT)/tests/cases
@@ -93,6 +106,9 @@ check-scan-selftest:
 
 check-power-down-selftest:
 	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/check_power_down.py --selftest $(CHECK_ROOT)/tests/cases
+
+check-power-taps-selftest:
+	$(POWER_TAPS) --selftest $(CHECK_ROOT)/tests/cases
 
 # the power-down simulation with a clamp held open must fail; it needs the netlists and takes minutes
 check-power-down-fault: $(TOP_CHECK_NETLIST) $(SPLIT_CHECK_NETLIST)

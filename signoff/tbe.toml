@@ -1,4 +1,4 @@
-include = "signoff/tbe.limits.toml"
+include = ["signoff/tbe.limits.toml", "signoff/tbe.power.toml"]
 design = "design.json"
 patience = 4
 

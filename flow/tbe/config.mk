@@ -10,6 +10,7 @@ BLOCK_LEFS = $(SPLIT_VIEWS)/tbe_split.lef
 BLOCK_SLOW_LIBS = $(SPLIT_VIEWS)/tbe_split_slow.lib
 BLOCK_FAST_LIBS = $(SPLIT_VIEWS)/tbe_split_fast.lib
 BLOCK_TYP_LIBS = $(SPLIT_VIEWS)/tbe_split_typ.lib
+BLOCK_GDS = $(SPLIT_VIEWS)/tbe_split.gds
 export SYNTH_BLACKBOXES = tbe_split
 
 include $(PROJECT_DIR)/flow/tbe/repair.mk

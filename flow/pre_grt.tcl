@@ -1,0 +1,44 @@
+# antenna protection at the partition's boundary
+# The partition's abstract carries no antenna values, so a net that crosses
+# its edge can break the antenna rule in the GDS while the router's own
+# check passes. Each signal input of the partition gets a diode beside its
+# pin, and each gate input that the partition drives gets one beside its
+# cell; the detailed placement below puts them on free sites.
+set block [ord::get_db_block]
+set split [$block findInst u_split]
+if {$split ne "NULL"} {
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set scale [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set inputs 0
+    set sinks 0
+    proc ::tbe_diode {block master name net x y} {
+        set core [$block getCoreArea]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2000)}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - 4000)}]
+        set diode [odb::dbInst_create $block $master $name]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+    }
+    foreach iterm [$split getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            ::tbe_diode $block $master "split_in_diode_$inputs" $net [$box xMin] [$box yMin]
+            incr inputs
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load getInst] eq $split || ![$load isInputSignal]} continue
+                lassign [[$load getInst] getLocation] x y
+                ::tbe_diode $block $master "split_out_diode_$sinks" $net $x $y
+                incr sinks
+            }
+        }
+    }
+    global_connect
+    detailed_placement
+    check_placement
+    puts "pre_grt: $inputs diodes at the partition's inputs, $sinks at the gates it drives"
+}
