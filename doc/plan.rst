@@ -575,7 +575,7 @@ columns along the data flow, with pin corridors of 55 and 40 um between them.
        of 680 um with the scheduler, registers and power controller in its
        west part and the sort and winding units in its east part
    * - East
-     - 1200 um
+     - 1250 um
      - ``tbe_split`` at the south edge, its ``xs_`` pins on its west edge
        facing the sort unit and its ``vd_`` pins on its north edge facing the
        packer; the elastic buffer above it, flush with the east edge, in two
@@ -594,3 +594,52 @@ Metal4. Every macro faces a channel (R0 with its pins down, MX with its pins
 up). APB and power pins are on the north edge, clock, reset and scan pins on
 the south edge. Signals use Metal1 to Metal5; the grid uses Metal5 and
 TopMetal1, and TopMetal2 belongs to the chip.
+
+Power grid
+----------
+
+Each level has Metal1 rails along the cell rows and TopMetal1 straps 2.2 um
+wide on a 75.6 um pitch, which are also the block's supply pins. The SRAMs
+reach TopMetal1 through Metal5 straps. The top's straps stop at the
+partition, whose own TopMetal1 straps carry VDD_SW and VSS and are repeated
+as pins of the top, so VDD_SW has no wire of the top's own.
+
+The chip lands on the straps from TopMetal2 across the whole block. Fed at
+every strap, the analysis would hold each strap at the supply over its whole
+length and miss the drop along it; fed at one point, it would send the
+block's current down a single strap. Static IR drop is therefore judged with
+each rail fed at five taps on TopMetal1, at the centre and at the centres of
+the four quadrants of that rail's straps (coordinates in um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Centre
+     - South-west
+     - South-east
+     - North-west
+     - North-east
+   * - VDD
+     - 1838.08, 933.66
+     - 930.88, 472.39
+     - 2745.28, 658.19
+     - 930.88, 1394.93
+     - 2745.28, 1394.93
+   * - VDD_SW
+     - 3047.68, 332.64
+     - 2820.88, 177.55
+     - 3350.08, 177.55
+     - 2820.88, 487.73
+     - 3350.08, 487.73
+   * - VSS
+     - 1875.88, 933.66
+     - 968.68, 472.185
+     - 2783.08, 472.185
+     - 968.68, 1395.135
+     - 2783.08, 1395.135
+
+The VDD_SW taps and the south-east VSS tap lie on the partition's straps, and
+the south-east VDD tap at the end of a strap just north of the partition.
+The taps are generated from the floorplan (``make power-taps``) and must be
+generated again when the grid or the outline changes.

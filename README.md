@@ -69,19 +69,35 @@ Open, each with its row in `signoff/pending`:
   failed there on chains 0 to 6 (the reset synchronisers, since given a scan
   bypass), the power-down simulation passed, utilisation was 54.1% and skew
   1.10 ns; flat timing needs both final netlists.
-- Five mutants survive the draw at 0a3d819 (within the bars). Four change no
-  output, by reading and by a side-by-side simulation of the original and
+- Five mutants survive the draw at 0a3d819 (within the bars). None changes
+  an output, by reading and by a side-by-side simulation of the original and
   the mutant: the partition clock gate's test pin stuck at 1 (the partition's
   clock then runs while it is off, which only an internal check could see,
   and the bench may not reach inside the design), bit 1 of the power
   controller's reset count inverted (the count still takes 16 and 2 cycles),
   the winding unit's pending flag never clearing (the pending record is
-  judged again with the same result), and the scheduler's
-  `at_incoming_zero` stuck at 1 (one extra empty band at y = 0 that closes no
-  trapezoid). The fifth, the AET's `count_scan` losing its reset, entered
-  the draw at 0a3d819; by a first reading its stale value after a
-  core reset is overwritten by the next tile's clear before the count is
-  used, which has not been simulated.
+  judged again with the same result), the scheduler's `at_incoming_zero`
+  stuck at 1 (one extra empty band at y = 0 that closes no trapezoid), and
+  the AET's `count_scan` losing its reset.
+
+  `count_scan` is read only by the next-state logic of `live_count`,
+  `wide_min`, `wide_mode`, `min_valid` and `min_empty`, which share its
+  reset. Without a reset it loads `stage_out.scan` at every clock edge, and
+  the core reset holds `stage_out` at zero. Outside scan mode the core reset
+  synchroniser keeps the AET in reset for at least two `clk_core` edges after
+  `rst_core_n` rises, so the flag is cleared before the reset is released,
+  and its stale value stands only while every register that reads it is
+  held. The stricter form, in which the flag keeps its value through the
+  reset, is stale in the first cycle after release. In that cycle
+  `count_first` and `count_survive` are still zero, `live_count` is zero and
+  `wide_min` is FFFF, so the scan count writes back the reset values. A clear
+  in that cycle overrides the scan count in either form, and the
+  wide-storage addition that it would hide cannot fire, because `wide_mode`
+  is zero. Both forms pass the twelve runs, and a side-by-side simulation
+  that applies the core reset while the flag is set (at 27 points of the
+  `wide`, `storage` and `random` cases, from a run's first scan count to its
+  8,000th, with `live_count` up to 400 and `count_survive` set) shows no
+  difference in any output or in those five registers.
 - CI takes 33 minutes (timing-driven placement of the top alone 1,082 s),
   above the 20 minutes aimed at.
 
