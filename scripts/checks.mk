@@ -25,14 +25,14 @@ SPLIT_CHECK_NETLIST ?= $(CHECKS)/netlists/tbe_split_$(SPLIT_CHECK_STAGE).v
 endif
 
 .PHONY: check-scripts check-latency check-utilization check-clocks check-flat-timing check-scan check-power-down \
-        check-power-taps power-taps check-scripts-selftest check-latency-selftest check-utilization-selftest \
-        check-clocks-selftest check-flat-timing-selftest check-scan-selftest check-power-down-selftest \
-        check-power-taps-selftest check-power-down-fault
+        check-power-taps power-taps check-antenna check-scripts-selftest check-latency-selftest \
+        check-utilization-selftest check-clocks-selftest check-flat-timing-selftest check-scan-selftest \
+        check-power-down-selftest check-power-taps-selftest check-antenna-selftest check-power-down-fault
 
 # every check runs, and the target fails if any of them failed
 check-scripts:
 	@failed=; \
-	for check in latency utilization clocks flat-timing scan power-down power-taps; do \
+	for check in latency utilization clocks flat-timing scan power-down power-taps antenna; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
@@ -74,6 +74,14 @@ power-taps:
 check-power-taps:
 	$(POWER_TAPS) --db $(POWER_TAPS_DB) --check $(CHECK_ROOT)/signoff/tbe.power.toml
 
+# The GDS and its top cell come from GDS= and TOP= on the command line. TOP is taken only from
+# there because the main Makefile uses the same name for the top's build folder.
+ANTENNA_GDS = $(if $(filter command line,$(origin GDS)),$(GDS),$(call CHECK_RESULTS,tbe)/6_final.gds)
+ANTENNA_TOP = $(if $(filter command line,$(origin TOP)),$(TOP),tbe)
+check-antenna:
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/check_antenna.py --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) \
+	    --build $(CHECKS)/antenna/$(ANTENNA_TOP)
+
 $(CHECKS)/netlists/tbe_$(CHECK_STAGE).v: $(TOP_CHECK).odb
 	mkdir -p $(dir $@)
 	NETLIST_DB=$< NETLIST_OUT=$@ openroad -no_splash -threads 1 -exit $(CHECK_ROOT)/scripts/write_netlist.tcl
@@ -85,7 +93,7 @@ $(CHECKS)/netlists/tbe_split_$(SPLIT_CHECK_STAGE).v: $(SPLIT_CHECK).odb
 # self-tests: each check must reject every bad input in tests/cases
 check-scripts-selftest: check-latency-selftest check-utilization-selftest check-clocks-selftest \
                         check-flat-timing-selftest check-scan-selftest check-power-down-selftest \
-                        check-power-taps-selftest
+                        check-power-taps-selftest check-antenna-selftest
 
 check-latency-selftest:
 	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/check_latency.py --selftest $(CHECK_ROOT)/tests/cases
@@ -109,6 +117,9 @@ check-power-down-selftest:
 
 check-power-taps-selftest:
 	$(POWER_TAPS) --selftest $(CHECK_ROOT)/tests/cases
+
+check-antenna-selftest:
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/check_antenna.py --selftest $(CHECK_ROOT)/tests/cases --build $(CHECKS)/antenna
 
 # the power-down simulation with a clamp held open must fail; it needs the netlists and takes minutes
 check-power-down-fault: $(TOP_CHECK_NETLIST) $(SPLIT_CHECK_NETLIST)
