@@ -67,5 +67,24 @@ puts "post_grt: clock detours: [detour_summary [clock_detours]]"
 # diodes, stops with EST-0104, since the estimator still holds their nets
 # as changed.
 
+# net names
+# write_verilog puts nets and instances in one scope, and insert_buffer's
+# numbering can give a net the name of another call's buffer (the reset
+# trees' reset_tree_0N), which a simulator rejects. Such a net gets a
+# suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[llength [$net getBTerms]] || [$block findInst $name] eq "NULL"} continue
+    set new ${name}_net
+    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+        append new _
+    }
+    $net rename $new
+    incr renamed
+}
+puts "post_grt: $renamed nets renamed apart from instances"
+
 # the checks time each corner from these parasitics
 estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt.spef

@@ -42,3 +42,11 @@ if {$split ne "NULL"} {
     check_placement
     puts "pre_grt: $inputs diodes at the partition's inputs, $sinks at the gates it drives"
 }
+
+# The corridor west of the partition carries its xs_ nets past the AET's
+# east macro, and the diodes at the partition's pins stand in it. Global
+# route there ended with 5 overflows in 106,450 nets (record R09), which
+# are left to the detailed router.
+if {$split ne "NULL"} {
+    append ::env(GLOBAL_ROUTE_ARGS) " -allow_congestion"
+}
