@@ -45,8 +45,13 @@ if {$split ne "NULL"} {
 
 # The corridor west of the partition carries its xs_ nets past the AET's
 # east macro, and the diodes at the partition's pins stand in it. Global
-# route there ended with 5 overflows in 106,450 nets (record R09), which
-# are left to the detailed router.
-if {$split ne "NULL"} {
-    append ::env(GLOBAL_ROUTE_ARGS) " -allow_congestion"
+# route there ends with 5 overflows in 106,450 nets (record R09), which are
+# left to the detailed router. The flow's incremental routes after its
+# repairs take no arguments of ours, and global_route clears the setting at
+# every call, so the command itself is wrapped.
+if {$split ne "NULL" && [info commands ::tbe_global_route] eq ""} {
+    rename ::global_route ::tbe_global_route
+    proc ::global_route {args} {
+        ::tbe_global_route -allow_congestion {*}$args
+    }
 }
