@@ -116,7 +116,7 @@ check-power-down-selftest:
 	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/check_power_down.py --selftest $(CHECK_ROOT)/tests/cases
 
 check-power-taps-selftest:
-	$(POWER_TAPS) --selftest $(CHECK_ROOT)/tests/cases
+	$(POWER_TAPS) --selftest $(CHECK_ROOT)/tests/cases/power_taps
 
 check-antenna-selftest:
 	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/check_antenna.py --selftest $(CHECK_ROOT)/tests/cases --build $(CHECKS)/antenna
