@@ -22,6 +22,10 @@ export POST_PDN_TCL = $(FLOW_DIR)/partition_pins.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export HOLD_SLACK_MARGIN = 0.06
+# Extraction after routing found clock-gate enables 4% over the slew limit
+# that repair had met on its estimate (record R09).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # placement
 export PLACE_DENSITY := $(shell $(PYTHON_EXE) $(FLOW_DIR)/floorplan.py --level $(DESIGN_NAME) --density)
