@@ -445,7 +445,95 @@ def case_predict(rng, options):
         edges += group
         y += height + 10
     tiles.append(make_tile(model.OP_OR, model.MODE_ALL_ANGLE, edges))
+
+    tiles.append(make_tile(model.OP_XOR, model.MODE_ALL_ANGLE, parallel_crossing(1000, 0)))
+    tiles.append(make_tile(model.OP_OR, model.MODE_ALL_ANGLE, crossing_near_end(1000, 0)))
+    for sliver in (-50, -150):
+        tiles.append(make_tile(model.OP_OR, model.MODE_ALL_ANGLE, zero_gap_choice(1000, 0, sliver)))
+
+    # A tile end clears the list of predicted pairs but leaves the names in it. The two tiles after this one
+    # repeat its first pair, the third-newest name for the first of them and the last pair chosen for the
+    # second.
+    edges = late_pair(1000, 0) + late_pair(1000, 300) + late_pair(1000, 600)
+    tiles.append(make_tile(model.OP_XOR, model.MODE_ALL_ANGLE, edges))
+    for _ in range(2):
+        tiles.append(make_tile(model.OP_XOR, model.MODE_ALL_ANGLE, late_pair(1000, 0)))
+
+    # the pair comes back nine or ten predictions after its own, to cover either timing of the list
+    edges = offered_again(1000, 0, 9, False) + offered_again(1000, 200, 10, False)
+    tiles.append(make_tile(model.OP_XOR, model.MODE_ALL_ANGLE, edges))
+    # 171 rows of three rectangles, so that the uids above them have bit 10 set
+    edges = numbered_rows(0, 0, 171) + offered_again(1000, 180, 9, True) + offered_again(1000, 320, 10, True)
+    tiles.append(make_tile(model.OP_XOR, model.MODE_ALL_ANGLE, edges))
     return tiles
+
+
+# pair corner cases
+
+def parallel_crossing(x, y):
+    # slopes 0.8 and 0.72 have the same exponent, so their difference is normalised by a long shift
+    edges = polygon([(x, y), (x + 2000, y), (x + 2000, y + 200), (x + 160, y + 200)], 0)
+    edges += polygon([(x + 10, y), (x + 1800, y), (x + 1800, y + 200), (x + 154, y + 200)], 1)
+    return slanted(edges)
+
+
+def crossing_near_end(x, y):
+    # The pair is predicted from the first band and crosses less than 64 units below its end. The bands
+    # around the crossing are wide, so a missed prediction would show as midpoint re-slices.
+    edges = polygon([(x, y), (x + 100, y), (x + 200, y + 100), (x, y + 100)], 0)
+    edges += polygon([(x + 170, y), (x + 400, y), (x + 400, y + 100), (x + 140, y + 100)], 1)
+    edges += [model.InputEdge(x + 2100, y + low, x + 2100, y + low + 2, 1, 1) for low in range(0, 40, 2)]
+    for index in range(3):
+        edges += rectangle(x + 600 + 200 * index, y + 40, x + 700 + 200 * index, y + 120, index % 2)
+    return slanted(edges)
+
+
+def zero_gap_choice(x, y, sliver):
+    # Two edges leave one vertex with nearly the same slope, a pair with no gap whose key is just below
+    # that of the converging pair beside it. Inside the first quad the sliver starts at an odd sorted
+    # position, left of it at an even one.
+    edges = polygon([(x + sliver, y), (x + sliver + 3, y + 1000), (x + sliver + 3, y + 1001)], 0)
+    edges += polygon([(x - 100, y), (x, y), (x + 150, y + 200), (x - 100, y + 200)], 0)
+    edges += polygon([(x + 70, y), (x + 400, y), (x + 400, y + 200), (x + 40, y + 200)], 1)
+    edges += rectangle(x + 600, y + 2, x + 700, y + 200, 0) + rectangle(x + 800, y + 2, x + 900, y + 200, 1)
+    return slanted(edges)
+
+
+def late_pair(x, y):
+    # a band with no candidate, a band whose only candidate is a converging pair, then wide bands up to
+    # the crossing
+    edges = rectangle(x - 400, y, x - 300, y + 2, 0)
+    edges += polygon([(x, y + 2), (x + 500, y + 2), (x + 500, y + 200), (x + 150, y + 200)], 0)
+    edges += polygon([(x + 70, y + 2), (x + 400, y + 2), (x + 400, y + 200), (x + 40, y + 200)], 1)
+    edges += rectangle(x + 600, y + 4, x + 700, y + 200, 0) + rectangle(x + 800, y + 4, x + 900, y + 200, 1)
+    return slanted(edges)
+
+
+def offered_again(x, y, steps, after_edge):
+    # A converging pair is predicted in the first band, and each later band predicts a new pair between a
+    # staircase and a steep edge, which moves the first pair down the list. The last step of the staircase
+    # reaches its crossing inside wide bands. An edge on the left puts the pair at an odd sorted position.
+    edges = []
+    if after_edge:
+        edges.append(model.InputEdge(x - 200, y, x - 200, y + 80, 0, 0))
+    edges.append(model.InputEdge(x, y, x + 60, y + 80, 0, int(after_edge)))
+    edges.append(model.InputEdge(x + 60, y, x, y + 80, 1, 1))
+    edges.append(model.InputEdge(x + 500, y, x + 440, y + 120, 1, 1))
+    for step in range(steps):
+        low = y + 2 * step
+        edges.append(model.InputEdge(x + 300 + 6 * step, low, x + 306 + 6 * step, low + 2, 1, 0))
+    edges.append(model.InputEdge(x + 300 + 6 * steps, y + 2 * steps, x + 600, y + 100, 1, 0))
+    wide = y + 2 * steps + 2
+    edges += rectangle(x + 1000, wide, x + 1100, y + 120, 0) + rectangle(x + 1200, wide, x + 1300, y + 120, 1)
+    return slanted(edges)
+
+
+def numbered_rows(x, y, rows):
+    edges = []
+    for row in range(rows):
+        for index in range(3):
+            edges += rectangle(x + 200 * index, y + row, x + 200 * index + 100, y + row + 1, index % 2)
+    return slanted(edges)
 
 
 # storage changes
