@@ -1,16 +1,15 @@
 # antenna protection at the partition's boundary
 # The partition's abstract carries no antenna values, so a net that crosses
 # its edge can break the antenna rule in the GDS while the router's own
-# check passes. Each signal input of the partition gets a diode beside its
-# pin, and each gate input that the partition drives gets one beside its
-# cell; the detailed placement below puts them on free sites.
+# check passes. Each gate input that the partition drives gets a diode
+# beside its cell; the detailed placement below puts them on free sites.
+# Diodes beside the partition's own input pins stood in the 40 um corridor
+# west of it and left global route with overflow (record R09), so those
+# nets are left to the strict antenna check of the GDS.
 set block [ord::get_db_block]
 set split [$block findInst u_split]
 if {$split ne "NULL"} {
     set master [[ord::get_db] findMaster sg13g2_antennanp]
-    set scale [$block getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set inputs 0
     set sinks 0
     proc ::tbe_diode {block master name net x y} {
         set core [$block getCoreArea]
@@ -24,11 +23,7 @@ if {$split ne "NULL"} {
     foreach iterm [$split getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$iterm isInputSignal]} {
-            set box [$iterm getBBox]
-            ::tbe_diode $block $master "split_in_diode_$inputs" $net [$box xMin] [$box yMin]
-            incr inputs
-        } elseif {[$iterm isOutputSignal]} {
+        if {[$iterm isOutputSignal]} {
             foreach load [$net getITerms] {
                 if {[$load getInst] eq $split || ![$load isInputSignal]} continue
                 lassign [[$load getInst] getLocation] x y
@@ -40,15 +35,14 @@ if {$split ne "NULL"} {
     global_connect
     detailed_placement
     check_placement
-    puts "pre_grt: $inputs diodes at the partition's inputs, $sinks at the gates it drives"
+    puts "pre_grt: $sinks diodes at the gates that the partition drives"
 }
 
 # The corridor west of the partition carries its xs_ nets past the AET's
-# east macro, and the diodes at the partition's pins stand in it. Global
-# route there ends with 5 overflows in 106,450 nets (record R09), which are
-# left to the detailed router. The flow's incremental routes after its
-# repairs take no arguments of ours, and global_route clears the setting at
-# every call, so the command itself is wrapped.
+# east macro. Global route there ended with 5 overflows in 106,450 nets
+# (record R09), which are left to the detailed router. The flow's
+# incremental routes take no arguments of ours, and global_route clears the
+# setting at every call, so the command itself is wrapped.
 if {$split ne "NULL" && [info commands ::tbe_global_route] eq ""} {
     rename ::global_route ::tbe_global_route
     proc ::global_route {args} {
