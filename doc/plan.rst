@@ -550,13 +550,22 @@ capture them, and SRAM input hold is met by delay cells from hold repair.
 Floorplan
 =========
 
-The macro area of the top is about 1.9 mm2: the fourteen SRAMs (1.13 mm2)
-and the partition's die (about 0.75 mm2). The width-6 synthesis gives 1.31
-mm2 of cells at the top (record R05), far above the 0.66 mm2 planned, so the
-core is about 3700 by 1860 um, 2:1 with the long side west to east, sized for
-47% utilisation of cells and macros from the synthesised area. The outline
-is fixed at RTL freeze. The partition's core is 1150 by 620 um for its cells
-near 55% of the area outside its two macros. The die is cut into three
+The RTL is frozen at commit 8011663, and the outline follows from its
+netlist. The top's synthesis gives 1,334,010 um2 of cells (typical Liberty
+areas, before scan insertion and buffering, record R09), far above the 0.66
+mm2 planned. The macros take 1,884,051 um2: two input FIFO SRAMs of 702.83
+by 136.97 um, eight AET SRAMs of 596.48 by 118.78 um, four elastic buffer
+SRAMs of 784.48 by 118.78 um and the partition's die of 1170.24 by 642.60
+um. At 47% utilisation the core needs 3,218,061 / 0.47 = 6,846,938 um2.
+At 2:1 with the long side west to east its height is the square root of half
+that, 1850.26 um, or 1848.42 um in whole rows of 3.78 um, and its width twice
+the height, 3696.96 um in whole sites of 0.48 um. The core is therefore
+3696.96 by 1848.42 um (47.09%), and the die, with margins of 10.08 um west
+and east and 11.34 um south and north, is 3717.12 by 1871.10 um. Runs up to
+R09 used the outline from the synthesis of R05 (1,308,143 um2 of cells), a
+core of 3689.28 by 1844.64 um; the floorplan generator and the IR taps take
+the new outline at the next floorplan run. The partition's core is 1150 by
+620 um for its cells near 55% of the area outside its two macros. The die is cut into three
 columns along the data flow, with pin corridors of 55 and 40 um between them.
 
 .. list-table::
