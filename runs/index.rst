@@ -145,6 +145,33 @@ timing. Area is the cell area without macros.
      - 0
      - 0
      - 0.337
+   * - R09
+     - ``tbe_split``
+     - sign-off
+     - +0.320
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 0.341
+   * - R09
+     - ``tbe``
+     - global route
+     - -1.779
+     - -288.5
+     - -0.754
+     - 0
+     - not run
+     - 1.924
+   * - R09
+     - ``tbe``
+     - sign-off (interrupted)
+     - -3.775
+     -
+     - -1.086
+     - 0
+     - 0 (router)
+     -
 
 Records:
 
@@ -158,3 +185,4 @@ Records:
    r06-floorplan-and-clock-tree
    r07-width-six-placed
    r08-partition-signoff
+   r09-first-full-pass

@@ -9,9 +9,18 @@ CHECK_STAGE ?= 6_final
 SPLIT_CHECK_STAGE ?= $(CHECK_STAGE)
 TOP_CHECK := $(call CHECK_RESULTS,tbe)/$(CHECK_STAGE)
 SPLIT_CHECK := $(call CHECK_RESULTS,tbe_split)/$(SPLIT_CHECK_STAGE)
-# per-corner parasitics, {corner} is slow or fast
+# Per-corner parasitics, {corner} is slow or fast. The flow's final stage
+# extracts one nominal SPEF, so the final databases are timed on sign-off's
+# own extraction of each corner, which make signoff runs first.
+ifeq ($(CHECK_STAGE),6_final)
+TOP_CHECK_SPEF ?= $(CHECKS)/spef/tbe_{corner}.spef
+SPLIT_CHECK_SPEF ?= $(CHECKS)/spef/tbe_split_{corner}.spef
+SPEF_LINKS := $(foreach level,tbe tbe_split,$(foreach corner,slow fast,$(CHECKS)/spef/$(level)_$(corner).spef))
+else
 TOP_CHECK_SPEF ?= $(TOP_CHECK)_{corner}.spef
 SPLIT_CHECK_SPEF ?= $(SPLIT_CHECK)_{corner}.spef
+SPEF_LINKS :=
+endif
 PARTITION_VIEW ?= $(CHECK_ROOT)/build/flow/tbe_split/views/tbe_split_{corner}.lib
 ESTIMATE := $(if $(filter 6_final,$(CHECK_STAGE)),,--estimate)
 
@@ -45,12 +54,25 @@ check-utilization:
 	openroad -python -no_splash -exit $(CHECK_ROOT)/scripts/check_utilization.py \
 	    --top $(TOP_CHECK).odb --split $(SPLIT_CHECK).odb
 
-check-clocks:
+$(CHECKS)/spef/%_slow.spef: FORCE_SPEF
+	test -f $(CHECK_ROOT)/build/signoff/$*/parasitics/slow_1p08V_125C.spef
+	mkdir -p $(dir $@)
+	ln -sfn $(CHECK_ROOT)/build/signoff/$*/parasitics/slow_1p08V_125C.spef $@
+
+$(CHECKS)/spef/%_fast.spef: FORCE_SPEF
+	test -f $(CHECK_ROOT)/build/signoff/$*/parasitics/fast_1p32V_m40C.spef
+	mkdir -p $(dir $@)
+	ln -sfn $(CHECK_ROOT)/build/signoff/$*/parasitics/fast_1p32V_m40C.spef $@
+
+.PHONY: FORCE_SPEF
+FORCE_SPEF:
+
+check-clocks: $(SPEF_LINKS)
 	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/check_clocks.py --top $(TOP_CHECK).odb --split $(SPLIT_CHECK).odb \
 	    --top-spef '$(TOP_CHECK_SPEF)' --split-spef '$(SPLIT_CHECK_SPEF)' --view '$(PARTITION_VIEW)' $(ESTIMATE) \
 	    --build $(CHECKS)/clocks
 
-check-flat-timing: $(TOP_CHECK_NETLIST) $(SPLIT_CHECK_NETLIST)
+check-flat-timing: $(TOP_CHECK_NETLIST) $(SPLIT_CHECK_NETLIST) $(SPEF_LINKS)
 	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/check_flat_timing.py --top $(TOP_CHECK_NETLIST) \
 	    --split $(SPLIT_CHECK_NETLIST) --top-spef '$(TOP_CHECK_SPEF)' --split-spef '$(SPLIT_CHECK_SPEF)' \
 	    --build $(CHECKS)/flat_timing
