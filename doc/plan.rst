@@ -563,8 +563,7 @@ the height, 3696.96 um in whole sites of 0.48 um. The core is therefore
 3696.96 by 1848.42 um (47.09%), and the die, with margins of 10.08 um west
 and east and 11.34 um south and north, is 3717.12 by 1871.10 um. Runs up to
 R09 used the outline from the synthesis of R05 (1,308,143 um2 of cells), a
-core of 3689.28 by 1844.64 um; the floorplan generator and the IR taps take
-the new outline at the next floorplan run. The partition's core is 1150 by
+core of 3689.28 by 1844.64 um, and R10 is the first on the derived one. The partition's core is 1150 by
 620 um for its cells near 55% of the area outside its two macros. The die is cut into three
 columns along the data flow, with pin corridors of 55 and 40 um between them.
 
@@ -630,11 +629,11 @@ the four quadrants of that rail's straps (coordinates in um):
      - North-west
      - North-east
    * - VDD
-     - 1838.08, 933.66
-     - 930.88, 472.39
+     - 1838.08, 935.755
+     - 930.88, 473.437
      - 2745.28, 658.19
-     - 930.88, 1394.93
-     - 2745.28, 1394.93
+     - 930.88, 1398.073
+     - 2745.28, 1398.073
    * - VDD_SW
      - 3047.68, 332.64
      - 2820.88, 177.55
@@ -642,11 +641,11 @@ the four quadrants of that rail's straps (coordinates in um):
      - 2820.88, 487.73
      - 3350.08, 487.73
    * - VSS
-     - 1875.88, 933.66
-     - 968.68, 472.185
-     - 2783.08, 472.185
-     - 968.68, 1395.135
-     - 2783.08, 1395.135
+     - 1875.88, 935.345
+     - 968.68, 473.027
+     - 2783.08, 473.027
+     - 968.68, 1397.663
+     - 2783.08, 1397.663
 
 The VDD_SW taps and the south-east VSS tap lie on the partition's straps, and
 the south-east VDD tap at the end of a strap just north of the partition.

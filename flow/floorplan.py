@@ -23,7 +23,7 @@ SPLIT_CORE = (1150.0, 620.0)
 
 # The top's core holds its cells and macros at 47%, at 2:1 (IHP has no tap
 # cells). The cell area is that of the synthesised top.
-TOP_CELL_AREA = 1308143.0
+TOP_CELL_AREA = 1334010.0
 UTILISATION = 0.47
 
 # global placement target density
