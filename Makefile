@@ -28,6 +28,8 @@ ORFS_RESULTS = results/ihp-sg13g2/$(1)/base
 SPLIT := $(BUILD)/tbe_split
 TOP := $(BUILD)/tbe
 SPLIT_RESULTS := $(SPLIT)/$(call ORFS_RESULTS,tbe_split)
+# the partition's final database is that of its post-route ECO
+SPLIT_FINAL_RESULTS := $(SPLIT)/results/ihp-sg13g2/tbe_split/eco
 TOP_RESULTS := $(TOP)/$(call ORFS_RESULTS,tbe)
 VIEWS := $(SPLIT)/views
 
@@ -35,7 +37,8 @@ VIEWS := $(SPLIT)/views
 # CI, from its clock tree once the top builds its own, and from its final
 # database for the top's final run and sign-off.
 VIEW_STAGE ?= $(if $(filter final signoff,$(MAKECMDGOALS)),6_final,$(if $(filter cts route,$(MAKECMDGOALS)),4_cts,3_place))
-VIEW_STEP = $(if $(filter 6_final,$(VIEW_STAGE)),final,$(if $(filter 4_cts,$(VIEW_STAGE)),cts,place))
+VIEW_STEP = $(if $(filter 6_final,$(VIEW_STAGE)),eco,$(if $(filter 4_cts,$(VIEW_STAGE)),cts,place))
+VIEW_VARIANT = $(if $(filter 6_final,$(VIEW_STAGE)),eco,base)
 
 split_flow = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/tbe_split/config.mk WORK_HOME=$(SPLIT) \
              VERILOG_FILES="$(abspath $(SPLIT_SOURCES))"
@@ -58,7 +61,7 @@ synth: $(SPLIT)/synth.done $(TOP)/synth.done $(BUILD)/cell_counts.txt
 place: $(SPLIT)/place.checked $(TOP)/place.checked
 cts: $(SPLIT)/cts.checked $(TOP)/cts.checked
 route: $(SPLIT)/grt.checked $(TOP)/grt.checked
-final: $(SPLIT)/final.checked $(TOP)/final.checked
+final: $(SPLIT)/final.checked $(SPLIT)/eco.done $(TOP)/final.checked
 views: $(VIEWS)/views.done
 
 # Stamps: a stage reruns when the content of its inputs changes. Each stage
@@ -81,6 +84,10 @@ $(SPLIT)/route.hash: $(SPLIT)/grt.done FORCE
 	@$(STAMP) $@ $(SPLIT)/grt.hash
 $(SPLIT)/final.hash: $(SPLIT)/route.done FORCE
 	@$(STAMP) $@ $(SPLIT)/route.hash
+$(SPLIT)/eco_spef.hash: $(SPLIT)/final.done FORCE
+	@$(STAMP) $@ $(SPLIT)/final.hash
+$(SPLIT)/eco.hash: $(SPLIT)/eco_spef.done FORCE
+	@$(STAMP) $@ $(SPLIT)/eco_spef.hash flow/eco.tcl flow/eco.mk
 $(VIEWS)/views.hash: $(SPLIT)/$(VIEW_STEP).done FORCE
 	@$(call STAMP,$(VIEW_STAGE)) $@ $(SPLIT)/$(VIEW_STEP).hash
 
@@ -120,18 +127,18 @@ $(SPLIT)/final.done: $(SPLIT)/final.hash
 $(VIEWS)/views.done: $(VIEWS)/views.hash
 	mkdir -p $(VIEWS)
 	for corner in fast typ slow; do \
-	  $(split_flow) ABSTRACT_SOURCE=$(VIEW_STAGE) CORNERS=$$corner do-generate_abstract; \
+	  $(split_flow) FLOW_VARIANT=$(VIEW_VARIANT) ABSTRACT_SOURCE=$(VIEW_STAGE) CORNERS=$$corner do-generate_abstract; \
 	  sed 's/^library *( *tbe_split *)/library (tbe_split_'$$corner')/' \
-	    $(SPLIT_RESULTS)/tbe_split_$$corner.lib > $(VIEWS)/tbe_split_$$corner.lib; \
+	    $(SPLIT)/results/ihp-sg13g2/tbe_split/$(VIEW_VARIANT)/tbe_split_$$corner.lib > $(VIEWS)/tbe_split_$$corner.lib; \
 	done
-	cp $(SPLIT_RESULTS)/tbe_split.lef $(VIEWS)/
+	cp $(SPLIT)/results/ihp-sg13g2/tbe_split/$(VIEW_VARIANT)/tbe_split.lef $(VIEWS)/
 	echo $(VIEW_STAGE) > $(VIEWS)/stage.txt
 	touch $@
 
 # the partition's layout, which the top's GDS takes in
-$(VIEWS)/tbe_split.gds: $(SPLIT)/final.done
+$(VIEWS)/tbe_split.gds: $(SPLIT)/eco.done
 	mkdir -p $(VIEWS)
-	cp $(SPLIT_RESULTS)/6_final.gds $@
+	cp $(SPLIT_FINAL_RESULTS)/6_final.gds $@
 
 # top
 $(TOP)/synth.hash: FORCE
@@ -251,6 +258,7 @@ signoff: final
 clean-flow:
 	rm -rf $(BUILD)/tbe_split $(BUILD)/tbe $(BUILD)/cell_counts.txt
 
-# own sign-off scripts and the hand-off set
+# post-route ECO, own sign-off scripts and the hand-off set
+include flow/eco.mk
 include scripts/checks.mk
 include flow/handoff.mk

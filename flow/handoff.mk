@@ -10,7 +10,7 @@ HANDOFF_STAGE ?= 6_final
 TOP_HANDOFF_STAGE ?= $(HANDOFF_STAGE)
 SPLIT_HANDOFF_STAGE ?= $(HANDOFF_STAGE)
 TOP_HANDOFF_RESULTS ?= $(TOP_RESULTS)
-SPLIT_HANDOFF_RESULTS ?= $(SPLIT_RESULTS)
+SPLIT_HANDOFF_RESULTS ?= $(if $(filter 6_final,$(SPLIT_HANDOFF_STAGE)),$(SPLIT_FINAL_RESULTS),$(SPLIT_RESULTS))
 HANDOFF_VIEWS ?= $(VIEWS)
 HANDOFF_BENCH ?= $(HANDOFF_ROOT)/build/signoff/tbe/report.json
 HANDOFF_POWER ?= $(HANDOFF_ROOT)/build/checks/power/simulation.log
@@ -68,8 +68,8 @@ HANDOFF_SCRIPT = $(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff.py --top-stag
 # make final does, since this goal alone would give them from placement.
 # With other results or stages the databases must exist.
 HANDOFF_BUILT :=
-ifeq ($(SPLIT_HANDOFF_STAGE) $(SPLIT_HANDOFF_RESULTS),6_final $(SPLIT_RESULTS))
-HANDOFF_BUILT += $(if $(wildcard $(SPLIT)/final.done),,$(SPLIT)/final.done)
+ifeq ($(SPLIT_HANDOFF_STAGE) $(SPLIT_HANDOFF_RESULTS),6_final $(SPLIT_FINAL_RESULTS))
+HANDOFF_BUILT += $(if $(wildcard $(SPLIT)/eco.done),,$(SPLIT)/eco.done)
 endif
 ifeq ($(TOP_HANDOFF_STAGE) $(TOP_HANDOFF_RESULTS),6_final $(TOP_RESULTS))
 HANDOFF_BUILT += $(if $(wildcard $(TOP)/final.done),,$(TOP)/final.done)

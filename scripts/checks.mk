@@ -8,7 +8,9 @@ CHECK_RESULTS = $(CHECK_ROOT)/build/flow/$(1)/results/ihp-sg13g2/$(1)/base
 CHECK_STAGE ?= 6_final
 SPLIT_CHECK_STAGE ?= $(CHECK_STAGE)
 TOP_CHECK := $(call CHECK_RESULTS,tbe)/$(CHECK_STAGE)
-SPLIT_CHECK := $(call CHECK_RESULTS,tbe_split)/$(SPLIT_CHECK_STAGE)
+# the partition's final database is its post-route ECO's
+SPLIT_CHECK_VARIANT ?= $(if $(filter 6_final,$(SPLIT_CHECK_STAGE)),eco,base)
+SPLIT_CHECK := $(CHECK_ROOT)/build/flow/tbe_split/results/ihp-sg13g2/tbe_split/$(SPLIT_CHECK_VARIANT)/$(SPLIT_CHECK_STAGE)
 # Per-corner parasitics, {corner} is slow or fast. The flow's final stage
 # extracts one nominal SPEF, so the final databases are timed on sign-off's
 # own extraction of each corner, which make signoff runs first.

@@ -2,10 +2,14 @@ include = "signoff/tbe_split.limits.toml"
 design = "designs/tbe_split.json"
 patience = 2
 
+# the post-route ECO's database; its extraction is made on variant = base
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/tbe_split/results/ihp-sg13g2/tbe_split/base/1_2_yosys.v"
-odb = "build/flow/tbe_split/results/ihp-sg13g2/tbe_split/base/6_final.odb"
-gds = "build/flow/tbe_split/results/ihp-sg13g2/tbe_split/base/6_final.gds"
+odb = "build/flow/tbe_split/results/ihp-sg13g2/tbe_split/$variant/6_final.odb"
+gds = "build/flow/tbe_split/results/ihp-sg13g2/tbe_split/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -1,0 +1,39 @@
+# A level's routed database is repaired on sign-off's extraction and routed
+# again as a flow variant of its own, so that the base results stay. The
+# extraction comes from a sign-off run of the parasitics check on the base.
+ECO_VARIANT := eco
+ECO_SPEF_SPLIT ?= build/signoff/tbe_split-base/parasitics
+ECO_SPEF_TOP ?= build/signoff/tbe-base/parasitics
+
+# Every net but the changed ones is timed on sign-off's extraction, so the
+# hold margin is half the flow's. Hold repair keeps the setup margin, since
+# the nets of its delay cells are estimated: at 0.05 ns one partition path
+# read 60 ps better than sign-off and ended at +0.019 ns.
+ECO_SETUP_MARGIN ?= 0.1
+ECO_HOLD_MARGIN ?= 0.03
+
+eco_flow = $(1) FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE=base ECO_SPEF=$(abspath $(2)) \
+           SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)
+define eco_stage
+	$(call eco_flow,$(1),$(2)) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call eco_flow,$(1),$(2)) do-finish do-gds
+endef
+
+.PHONY: eco-split eco-top
+eco-split: $(SPLIT)/eco.done
+eco-top: $(TOP)/eco.done
+
+$(SPLIT)/eco_spef.done: $(SPLIT)/eco_spef.hash
+	signoff run signoff/tbe_split.toml -D variant=base -j $(NUM_CORES) --only parasitics \
+	    --out $(patsubst %/parasitics,%,$(ECO_SPEF_SPLIT))
+	touch $@
+
+$(SPLIT)/eco.done: $(SPLIT)/eco.hash
+	$(call eco_stage,$(split_flow),$(ECO_SPEF_SPLIT))
+	touch $@
+
+# The top's ECO is run by hand for now, on the extraction of a sign-off run
+# of its base database.
+$(TOP)/eco.done: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call eco_stage,$(top_flow),$(ECO_SPEF_TOP))
+	touch $@

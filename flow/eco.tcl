@@ -1,0 +1,157 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../$::env(ECO_BASE)/5_route.odb ../$::env(ECO_BASE)/5_route.sdc
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set start [clock seconds]
+
+# sign-off's extraction
+proc read_parasitics {} {
+    foreach corner $::env(CORNERS) {
+        set files [glob -nocomplain $::env(ECO_SPEF)/${corner}*.spef]
+        if {[llength $files] != 1} {
+            error "eco: expected one SPEF for corner $corner in $::env(ECO_SPEF), found [llength $files]"
+        }
+        read_spef -corner $corner [lindex $files 0]
+    }
+}
+
+# The fanout count crashes in a session where report_check_types has not run.
+proc report_eco {when} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_4_eco_$when.rpt
+    foreach corner $::env(CORNERS) {
+        puts [format "eco: %s %s setup %.3f hold %.3f" $when $corner [sta::worst_slack -max -corner $corner] \
+            [sta::worst_slack -min -corner $corner]]
+    }
+    puts "eco: $when slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]\
+          fanout [sta::max_fanout_violation_count]"
+}
+
+# Port budgets count from the mean clock arrival, so the constraints are read
+# again once the extracted tree is in. The second read reaches the port loads.
+# Nets that the repair changes are estimated from their global routes, the
+# others keep the extracted figures.
+estimate_parasitics -global_routing
+read_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(TBE_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics
+report_eco before
+
+# netlist before the changes
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+            {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
+
+remove_fillers
+set block [ord::get_db_block]
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set nets_before [$net getName] [net_pins $net]
+    }
+}
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair
+# The resizer routes the nets that it changes. An incremental route opened
+# around it stops setup repair with GRT-0703, so it is opened afterwards.
+repair_design_helper
+repair_timing_helper -setup {*}$::env(TBE_REPAIR_ARGS)
+repair_timing_helper -hold {*}$::env(TBE_REPAIR_ARGS)
+global_route -start_incremental
+
+# port buffers
+# Timing repair can take out the buffer between a port and its logic, which
+# the electrical rules want. Clock ports are left to the tree.
+set buffered 0
+foreach port [get_ports -quiet *] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [sta::is_clock_src [sta::get_port_pin $port]]} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master getType] eq "CORE_ANTENNACELL"} continue
+        set cell [lindex [get_lib_cells -quiet [$master getName]] 0]
+        if {$cell eq "" || ![get_property $cell is_buffer]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_2 -buffer_name port_buffer
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+        insert_buffer -load_pins $port -buffer_cell sg13g2_buf_2 -buffer_name port_buffer
+    } else {
+        continue
+    }
+    incr buffered
+}
+puts "eco: $buffered port buffers added"
+
+# Only new and resized cells move: the others are locked for the legaliser.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name] \
+            && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# wires of changed nets
+set rewired 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rewired
+}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+        incr added
+    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+set removed [expr {[dict size $masters_before] + $added - [llength [$block getInsts]]}]
+puts "eco: $added cells added, $removed removed, $resized resized, $rewired nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+# rerouted nets can break the antenna rules again
+if {[repair_antennas]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/../$::env(ECO_BASE)/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
+report_eco after
+puts "eco: [expr {[clock seconds] - $start}] s"
