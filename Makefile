@@ -145,10 +145,11 @@ $(TOP)/synth.hash: FORCE
 	@$(call STAMP,$(TOP_SOURCES)) $@ $(TOP_SOURCES) flow/synth.mk flow/synth.tcl flow/tbe/config.mk
 $(TOP)/floorplan.hash: $(TOP)/synth.done $(VIEWS)/views.done FORCE
 	@$(call floorplan,tbe,$(TOP))
+	@$(PYTHON) flow/floorplan.py --level tbe --fences $(TOP)/fences.tcl
 	@$(STAMP) $@ $(TOP)/synth.hash constraints/tbe.sdc $(FLOORPLAN_SCRIPTS) \
 	    $(addprefix $(TOP)/,macro_placement.tcl pin_groups.tcl outline.txt) $(VIEWS)/tbe_split.lef
 $(TOP)/global_place.hash: $(TOP)/floorplan.done FORCE
-	@$(STAMP) $@ $(TOP)/floorplan.hash flow/scan_stitch.tcl
+	@$(STAMP) $@ $(TOP)/floorplan.hash flow/scan_stitch.tcl flow/fences.tcl flow/post_gpl.tcl $(TOP)/fences.tcl
 # Placement is timing-driven on the views at hand. Those of the partition's
 # tree enter at the top's tree, which starts the partition's clock by them.
 $(TOP)/place.hash: $(TOP)/global_place.done FORCE

@@ -16,3 +16,8 @@ export SYNTH_BLACKBOXES = tbe_split
 include $(PROJECT_DIR)/flow/tbe/repair.mk
 include $(PROJECT_DIR)/flow/common.mk
 
+# Fences of flow/floorplan.py hold the scheduler together and each SRAM's
+# read registers at its pins during global placement only.
+export TBE_FENCES = $(WORK_HOME)/fences.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/fences.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_gpl.tcl
