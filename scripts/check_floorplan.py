@@ -34,7 +34,8 @@ RULES = {
         # West column 0 to 0.2, middle 0.21 to 0.65, east 0.66 to 1.
         "units": [
             ("u_loader/", 0.0, 0.30, 0.9),
-            ("u_sched/", 0.12, 0.60, 0.9),
+            # the scheduler's fence reaches 420 um into the west column
+            ("u_sched/", 0.08, 0.60, 0.9),
             ("u_aet/", 0.15, 0.72, 0.9),
             ("u_lane0/", 0.15, 0.72, 0.9),
             ("u_lane1/", 0.15, 0.72, 0.9),
