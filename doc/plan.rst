@@ -576,12 +576,14 @@ columns along the data flow, with pin corridors of 55 and 40 um between them.
    * - West
      - 725 um
      - input FIFO macros at the north and south edges, loader between them,
-       ``s_axis_`` pins at mid height
+       ``s_axis_`` pins at mid height, the west part of the scheduler's fence
+       at mid height; the registers and power controller by the APB pins at
+       the north end of the west corridor
    * - Middle
      - about 1680 um
      - AET in four rows with a lane channel between each pair; a centre band
-       of 680 um with the scheduler, registers and power controller in its
-       west part and the sort and winding units in its east part
+       of 680 um with the east part of the scheduler's fence at its west end
+       and the sort and winding units in its east part
    * - East
      - 1250 um
      - ``tbe_split`` at the south edge, its ``xs_`` pins on its west edge
@@ -602,6 +604,28 @@ Metal4. Every macro faces a channel (R0 with its pins down, MX with its pins
 up). APB and power pins are on the north edge, clock, reset and scan pins on
 the south edge. Signals use Metal1 to Metal5; the grid uses Metal5 and
 TopMetal1, and TopMetal2 belongs to the chip.
+
+Placement
+---------
+
+Global placement is steered by a fence for the scheduler and by read
+registers placed ahead of it. Both come from ``flow/floorplan.py`` and are
+taken away when global placement ends, so that legalisation, the clock tree
+and repair place their buffers freely.
+
+The scheduler's fence spans the west corridor at the height of the centre
+band, between the loader and the AET (x 315.36 to 1210.08 um, y 608.58 to
+1262.52 um on the die). Its 321,800 um2 of cells fill it to 55%. Without it
+the placer split the scheduler into two groups with centres 640 um apart,
+the token store and cut table beside the loader and the rest between the
+southern AET rows, and its control paths crossed that gap.
+
+The registers that capture an SRAM's outputs are placed in the three rows in
+front of the macro's pin edge, just beyond the keep-out, each opposite its
+own pin, and held there during global placement. The SRAMs' clock-to-output
+time is 5.6 ns at the slow corner, which leaves about 1 ns of the 7.142 ns
+period for the wire to these registers. Left free, they were placed up to
+1.3 mm from their macros.
 
 Power grid
 ----------
