@@ -68,8 +68,9 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - The power controller's outputs come from ``keep_`` registers left out
        of the chains, which hold while ``scan_mode`` is high.
-     - scan shift simulation and scan report (not yet run; scan is
-       stitched in the first full pass)
+     - scan shift simulation (``make check-scan``), which checks the
+       power controller's outputs stable through the shift of every chain;
+       passed on the final netlists of R10
    * - R8
      - The partition region of 745 by 515 um held two 703 by 137 um macros
        and about 7,000 cells at 78% density.
@@ -86,7 +87,7 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - minor
      - The pairing is stated and SRAM fast figures carry their
        temperature.
-     - corners check of the first full sign-off run (not yet run)
+     - ``corners`` check of sign-off, passed at both levels in R10
    * - S1
      - A 24-bit fixed-point slope holds 7 fraction bits at the range a
        16-bit tile needs; edge (0,0)-(20000,60000) ends at x = 20156.25.

@@ -74,9 +74,14 @@ check-clocks: $(SPEF_LINKS)
 	    --top-spef '$(TOP_CHECK_SPEF)' --split-spef '$(SPLIT_CHECK_SPEF)' --view '$(PARTITION_VIEW)' $(ESTIMATE) \
 	    --build $(CHECKS)/clocks
 
-check-flat-timing: $(TOP_CHECK_NETLIST) $(SPLIT_CHECK_NETLIST) $(SPEF_LINKS)
-	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/check_flat_timing.py --top $(TOP_CHECK_NETLIST) \
-	    --split $(SPLIT_CHECK_NETLIST) --top-spef '$(TOP_CHECK_SPEF)' --split-spef '$(SPLIT_CHECK_SPEF)' \
+# Sign-off's extraction names the antenna diodes, which the flow's final
+# netlist leaves out, so flat timing reads netlists written from the databases.
+TOP_TIMING_NETLIST ?= $(CHECKS)/netlists/tbe_$(CHECK_STAGE).v
+SPLIT_TIMING_NETLIST ?= $(CHECKS)/netlists/tbe_split_$(SPLIT_CHECK_STAGE).v
+
+check-flat-timing: $(TOP_TIMING_NETLIST) $(SPLIT_TIMING_NETLIST) $(SPEF_LINKS)
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/check_flat_timing.py --top $(TOP_TIMING_NETLIST) \
+	    --split $(SPLIT_TIMING_NETLIST) --top-spef '$(TOP_CHECK_SPEF)' --split-spef '$(SPLIT_CHECK_SPEF)' \
 	    --build $(CHECKS)/flat_timing
 
 check-scan: $(TOP_CHECK_NETLIST) $(SPLIT_CHECK_NETLIST)
