@@ -627,6 +627,18 @@ time is 5.6 ns at the slow corner, which leaves about 1 ns of the 7.142 ns
 period for the wire to these registers. Left free, they were placed up to
 1.3 mm from their macros.
 
+Repair after routing
+--------------------
+
+Repair before routing works on estimated wires, and the partition's
+extracted wires put eight clock-gate enables 4% over the slew limit. Each
+level's routed database is therefore repaired once more on sign-off's
+extraction of every corner, with a setup margin of 0.1 ns and a hold margin
+of 0.03 ns, and every port that meets logic gets a buffer. Only new and
+resized cells move, and only the nets whose pins changed are routed again.
+The partition's views and GDS are written from that database. At the top
+the same step is run by hand until it has been tried there.
+
 Power grid
 ----------
 

@@ -172,6 +172,33 @@ timing. Area is the cell area without macros.
      - 0
      - 0 (router)
      -
+   * - R10
+     - ``tbe_split``
+     - sign-off, after the ECO
+     - +0.345
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 0.341
+   * - R10
+     - ``tbe``
+     - global route
+     - -2.794
+     - -216.2
+     - -0.700
+     - 0
+     - not run
+     - 1.925
+   * - R10
+     - ``tbe``
+     - sign-off
+     - -4.402
+     - -1099
+     - -1.198
+     - 0
+     - not ended
+     - 1.925
 
 Records:
 
@@ -186,3 +213,4 @@ Records:
    r07-width-six-placed
    r08-partition-signoff
    r09-first-full-pass
+   r10-clean-rebuild

@@ -10,96 +10,146 @@ IHP SG13G2 at 140 MHz, with 16 SRAM macros and an intersection splitter
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![tbe placed, cells coloured by unit](runs/img/r07_tbe_place.png)
+![tbe at global route, cells coloured by unit](runs/img/r10_tbe_grt.png)
 
-**Status: not signed off.** The RTL is at its full size with `SORT_WIDTH` 6, passes its bench, coverage
-and mutant bars against the reference model, and fits sign-off's size bar.
-Both levels are placed on the designed floorplan: the top meets setup at the
-slow corner after placement, and the partition is routed to GDS and meets
-timing in sign-off. The top's timing after the clock tree and at global
-route, its routing and GDS, and the throughput goal are open. Flow figures
-come from the runs named in the table (RTL of commit 3172a8e for the top,
-f42b7b7 for the partition); bench, coverage and mutant figures from commit
-0a3d819 (CI dry run), with the bench figures confirmed at 8011663.
+**Status: not signed off.** The RTL is frozen at commit 8011663 with
+`SORT_WIDTH` 6; it passes its bench, coverage and mutant bars against the
+reference model and fits sign-off's size bar. Both levels were rebuilt from
+an empty build folder to GDS and run through a full sign-off (record R10).
+The partition `tbe_split` is signed off: after its post-route ECO, its
+run ends SIGNOFF PASS with 29 checks passed. The top misses timing,
+electrical rules, clock skew and IR drop, its LVS waits for a signed-off
+partition in its own layout, and its DRC has no result yet. The throughput
+goal is not met. Flow and sign-off figures come from R10: the
+partition from the flow of commit 3cea522 (its post-route ECO), the top from
+that of commit 7291ccd, built on the views of the partition before its ECO.
+The placement changes of commit eb693e9 have not been routed yet. Bench,
+coverage and mutant figures come from the CI dry run at 4c870cc.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, `tbe`, placed | WNS no worse than about -0.36 ns | +0.034 ns (slow, every mode) | R07 |
-| Setup, `tbe`, after the tree | met | -2.036 ns on one path (TNS -2.7 ns), since changed in the RTL; hold -0.458 ns | R07 |
-| Setup, `tbe`, global route | met | -3.074 ns without repair; hold -0.731 ns; overflow 0 | R07 |
-| Setup, `tbe_split`, sign-off | met | +0.239 ns slow, hold +0.0005 ns fast; slack check passes | R08 |
+| Setup, `tbe`, sign-off | met | -4.402 ns slow (1,205 endpoints), +0.302 typical, +2.312 fast | R10 |
+| Hold, `tbe`, sign-off | met | -1.198 ns slow, -0.872 typical, -0.718 fast | R10 |
+| Setup and hold, flat across both levels | met | setup -4.567 ns slow, +2.293 fast; hold -1.259 ns slow, -0.760 fast | `make check-flat-timing`, R10 |
+| Clock skew between related registers | at most 0.5 ns | 1.295 ns slow, 0.848 fast (sort unit) | `make check-clocks`, R10 |
+| Setup, `tbe_split`, sign-off | met | +0.345 ns slow, +2.150 typical, +2.984 fast | R10 |
+| Hold, `tbe_split`, sign-off | met | +0.133 ns slow, +0.057 typical, +0.021 fast | R10 |
+| Sign-off, `tbe_split` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R10 |
+| Sign-off, `tbe` | SIGNOFF PASS | not reached: `drc`, `levels` and `record` had not ended after two hours when R10 was written up; every other check has its result | R10 |
 | Peak-workload throughput | at least 90% | 73.70% | bench `workload`, R05 |
 | Wide-band throughput | | 32.28% | bench `wide`, R05 |
-| Latency, band within sorter width | at most 30 cycles | 26 cycles | `make check-latency` |
-| Cells, `tbe` | about 25,000 (bar 75,000) | 76,934, size check passes | R05 |
-| Cells, `tbe_split` | about 6,000 (bar 18,000) | 15,205, size check passes | R08 |
-| Utilisation, `tbe` | 47%, outline 2:1 | 52.7% placed, core 3699 x 1856 um | R07 |
-| Static IR drop | 1.2% at `tbe`, 0.4% at `tbe_split` | `tbe_split` 0.114%; `tbe` not run | R08 |
+| Latency, band within sorter width | at most 30 cycles | 26 cycles | `make check-latency`, R10 |
+| Cells, `tbe` | about 25,000 (bar 75,000) | 78,931 at synthesis, 107,396 placed; size check passes | R10 |
+| Cells, `tbe_split` | about 6,000 (bar 18,000) | 15,205 at synthesis, 20,539 placed; size check passes | R10 |
+| Utilisation, `tbe` | 47%, outline 2:1 | core 3696.96 x 1848.42 um, derived for 47.09% from the frozen netlist's synthesis; 52.6% of it once placed and routed, with scan, trees and repair | `doc/plan.rst`, `make check-utilization`, R10 |
+| Static IR drop | 1.2% at `tbe`, 0.4% at `tbe_split` | `tbe_split` 0.126%; `tbe` 2.50% (VDD) and 2.46% (VSS) at five taps a rail | R10 |
 | Bench | every run passes | 12 of 12 | `signoff run --only bench` |
 | Coverage | 90% lines and branches | passes | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | `signoff run --only mutants` |
+| Mutants, `tbe` | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI dry run |
+| Mutants, `tbe_split` | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | R10 |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its generated cases, the
-RTL of every unit at `SORT_WIDTH` 6 (R05) with `RESULT_LAG` 14, the bench
-with twelve runs, coverage and mutants in CI, the constraints of every mode,
-both levels placed on the designed floorplan with the top meeting setup after
-placement (R07), the partition routed to GDS (R07), the size bar, the latency
-bound, the SRAM hold scheme (delay cells from hold repair), the own sign-off
-scripts with their self-tests, and the hand-off and sign-off targets.
+RTL (frozen at 8011663), the bench with twelve runs, coverage and mutants in
+CI, the constraints of every mode, the outline derived from the frozen
+netlist, scan in eight chains with the flush passing on the final netlists,
+the power-down simulation on the final netlists, both levels routed to GDS
+from an empty build folder, the partition's sign-off (SIGNOFF PASS after its
+post-route ECO), the top's structure, crossings, equivalence, gate-level
+simulation, routing, antenna, power, placement, grid and constraint checks,
+the size bar, the latency bound, the own sign-off scripts with their
+self-tests, and the hand-off and sign-off targets.
 
 Open, each with its row in `signoff/pending`:
 
-- The top after the clock tree and at global route (R07): hold is not met,
-  the global route's timing repair stopped (EST-0104), and the partition's
-  clock arrives about 1 ns after the top's registers. The top is not routed
-  in detail, so its routing, antenna, power, IR drop, DRC, LVS, gate-level
-  simulation, equivalence and crossing checks have not run.
-- The partition's sign-off run (R08) passes every check it ran but one:
-  `scan_out` meets the chain's last flop without a buffer (electrical). Its
-  fast-corner hold slack is 0.5 ps, which leaves no margin for flat timing.
+- Top timing: setup -4.402 ns and hold -1.198 ns at the slow corner at
+  sign-off, -4.567 and -1.259 ns flat across both levels. The top has no
+  repair after its clock tree, its units spread over the larger core (the
+  sort unit in two parts whose registers are clocked 1.3 ns apart), and SRAM
+  write data reaches the macros inside their hold time. The post-route ECO
+  that closed the partition has not been run at the top, and the placement
+  changes of commit eb693e9 (scheduler fence, SRAM read registers at the
+  macros) have not been routed.
+- Top `electrical`: 944 pins over the slew limit (up to 9.4 ns), 319 over
+  the capacitance limit (up to 915 fF), 8 over the fanout limit.
+- Top `clocks`: port skew 0.569 ns against 0.5 and 742 ps of clock slew on
+  one sort leaf net at the typical corner; `make check-clocks` gives 1.295
+  ns of skew between related registers against 0.5 ns.
+- Top `ir`: 2.50% on VDD and 2.46% on VSS against 1.2%, with each rail fed
+  at five taps.
+- Top `rtl`: 909 registers in arrays of packed words are reported as
+  differing from the RTL under names that the RTL does not have, while
+  `equiv` against the synthesised netlist and the gate-level runs pass; not
+  traced further.
+- Top `lvs` and `levels`: the top's layout holds the partition from before
+  its ECO, and sign-off looks inside a hardened block only through that
+  block's passing run on the same GDS. The top is rebuilt on the ECO's views
+  and GDS at its next run.
+- Top `drc`: the kit's decks ran on the top's GDS for more than two hours in
+  R10's sign-off run and had not ended when the run was written up, so
+  there is no DRC result for the top.
+- Utilisation: 52.6% of the core against 47%. The outline was sized from
+  the synthesised cells, and scan, reset trees, the clock tree and repair
+  added 44% to them.
+- The strict antenna check fails on the partition's GDS: two SRAM address
+  nets reach a Metal4 ratio of 248 against 200, counting the macro's own
+  lower metal, which the router's abstract does not see. On the top's GDS it
+  finds 96 markers, the worst a Metal4 ratio of 874 and a Metal3 ratio of
+  781 inside the partition's outline near its west edge, where its input
+  pins lie, and Metal2 up to 267
+  at an input FIFO SRAM.
+  The partition's input pins at the top carry no diodes (those beside the
+  pins crowded the corridor west of the partition and left global route
+  with overflow), and sign-off's antenna check notes that it cannot judge
+  them, since the partition's LEF has no antenna values.
 - Throughput: 73.70% against 90%. At width 6 the workload is bound by results
   that arrive a fixed 14 bands after issue (R05).
 - Wide-band throughput is 32.28%: ended entries are read again until a
   compaction, and each wide band waits for its last merge pass.
-- The own scripts have run only on R04's clock-tree database: the scan flush
-  failed there on chains 0 to 6 (the reset synchronisers, since given a scan
-  bypass), the power-down simulation passed, utilisation was 54.1% and skew
-  1.10 ns; flat timing needs both final netlists.
-- Five mutants survive the draw at 0a3d819 (within the bars). None changes
-  an output, by reading and by a side-by-side simulation of the original and
-  the mutant: the partition clock gate's test pin stuck at 1 (the partition's
-  clock then runs while it is off, which only an internal check could see,
-  and the bench may not reach inside the design), bit 1 of the power
-  controller's reset count inverted (the count still takes 16 and 2 cycles),
-  the winding unit's pending flag never clearing (the pending record is
-  judged again with the same result), the scheduler's `at_incoming_zero`
-  stuck at 1 (one extra empty band at y = 0 that closes no trapezoid), and
-  the AET's `count_scan` losing its reset.
+- Mutant survivors, none of which changes an output. At the top (CI dry run
+  at 4c870cc): the partition clock gate's test pin stuck at 1 (the
+  partition's clock then runs while it is off, which only an internal check
+  could see, and the bench may not reach inside the design), bit 1 of the
+  power controller's reset count inverted (the count still takes 16 and 2
+  cycles), the winding unit's pending flag never clearing (the pending record
+  is judged again with the same result), and the scheduler's
+  `at_incoming_zero` stuck at 1 (one extra empty band at y = 0 that closes no
+  trapezoid). At the partition (R10): a clean band's cut rule inverted (its
+  cut at y = 0 is below every `y_cur` that a result can meet, so the
+  scheduler drops it), bit 4 of the first record's exponent stuck at 0 (read
+  only when the second record of the cycle is invalid, at the end of a
+  narrow band, and a wide record's exponent has that bit clear), and two in
+  the band log (`vd_seq` is not read by `tbe`, and the busy bit is already
+  held by the scheduler while the log runs).
 
-  `count_scan` is read only by the next-state logic of `live_count`,
-  `wide_min`, `wide_mode`, `min_valid` and `min_empty`, which share its
-  reset. Without a reset it loads `stage_out.scan` at every clock edge, and
-  the core reset holds `stage_out` at zero. Outside scan mode the core reset
-  synchroniser keeps the AET in reset for at least two `clk_core` edges after
-  `rst_core_n` rises, so the flag is cleared before the reset is released,
-  and its stale value stands only while every register that reads it is
-  held. The stricter form, in which the flag keeps its value through the
-  reset, is stale in the first cycle after release. In that cycle
-  `count_first` and `count_survive` are still zero, `live_count` is zero and
-  `wide_min` is FFFF, so the scan count writes back the reset values. A clear
-  in that cycle overrides the scan count in either form, and the
-  wide-storage addition that it would hide cannot fire, because `wide_mode`
-  is zero. Both forms pass the twelve runs, and a side-by-side simulation
-  that applies the core reset while the flag is set (at 27 points of the
-  `wide`, `storage` and `random` cases, from a run's first scan count to its
-  8,000th, with `live_count` up to 400 and `count_survive` set) shows no
-  difference in any output or in those five registers.
-- CI takes 33 minutes (timing-driven placement of the top alone 1,082 s),
-  above the 20 minutes aimed at.
+  The AET's `count_scan` never being reset (mutant 108) survives as well.
+  `count_scan` is read only by the
+  next-state logic of `live_count`, `wide_min`, `wide_mode`, `min_valid` and
+  `min_empty`, which share its reset. Without a reset it loads
+  `stage_out.scan` at every clock edge, and the core reset holds `stage_out`
+  at zero. Outside scan mode the core reset synchroniser keeps the AET in
+  reset for at least two `clk_core` edges after `rst_core_n` rises, so the
+  flag is cleared before the reset is released, and its stale value stands
+  only while every register that reads it is held. The stricter form, in
+  which the flag keeps its value through the reset, is stale in the first
+  cycle after release. In that cycle `count_first` and `count_survive` are
+  still zero, `live_count` is zero and `wide_min` is FFFF, so the scan count
+  writes back the reset values. A clear in that cycle overrides the scan
+  count in either form, and the wide-storage addition that it would hide
+  cannot fire, because `wide_mode` is zero. Both forms pass the twelve runs,
+  and a side-by-side simulation that applies the core reset while the flag
+  is set (at 27 points of the `wide`, `storage` and `random` cases, from a
+  run's first scan count to its 8,000th, with `live_count` up to 400 and
+  `count_survive` set) shows no difference in any output or in those five
+  registers.
+- CI takes 37 minutes, above the 20 minutes aimed at.
+- `make signoff` has not yet been run as one command from a clean checkout.
+  R10 ran its parts in turn from an empty build folder: `make final`, the
+  partition's ECO (`make eco-split`, now part of `make final`), both
+  sign-off runs and each own script.
 
 ## Building and testing
 
@@ -117,18 +167,19 @@ It runs the model's unit tests, the bench, coverage and mutants through
 `signoff`, the self-tests of the floorplan check, the own scripts and the
 hand-off checks, the latency measurement, both levels through placement with
 their checks, `signoff run --early` on both levels, and the floorplan check.
-On a clean clone at 0a3d819, with other runs on the machine, it passed in
-33 minutes (bench, coverage and mutants 456 s, top placement 1,082 s).
+On a clean clone at 4c870cc, with other runs on the machine, it passed in
+37 minutes (the bench with coverage and mutants 417 s, the top's placement 1,325 s, the partition's 197 s, the early sign-off runs 183 s).
 
 | Target | Result |
 |---|---|
 | `make synth` | both levels synthesised, cell counts in `build/flow/cell_counts.txt` |
 | `make place` | both levels through detailed placement, with checks |
 | `make cts`, `make route` | clock tree with timing repair, global route |
-| `make final` | detailed routing, fill, final report and GDS of both levels |
+| `make final` | detailed routing, fill, final report and GDS of both levels, and the partition's post-route ECO (`make eco-split`), whose database the partition's views, sign-off and hand-off take |
+| `make eco-top` | the same ECO on the top's routed database, by hand, on the extraction in `build/signoff/tbe-base/parasitics` |
 | `make signoff` | `make final`, then `signoff` at both levels and the own scripts |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, UPF and scan order in `build/handoff/` |
-| `make check-scripts` | the own scripts: latency, utilisation, clocks, flat timing, scan flush, power-down |
+| `make check-scripts` | the own scripts: latency, utilisation, clocks, flat timing, scan flush, power-down, IR taps against the floorplan, strict antenna check of the top's GDS |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
 
