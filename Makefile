@@ -89,7 +89,7 @@ $(SPLIT)/eco_spef.hash: $(SPLIT)/final.done FORCE
 $(SPLIT)/eco.hash: $(SPLIT)/eco_spef.done FORCE
 	@$(STAMP) $@ $(SPLIT)/eco_spef.hash flow/eco.tcl flow/eco.mk
 $(VIEWS)/views.hash: $(SPLIT)/$(VIEW_STEP).done FORCE
-	@$(call STAMP,$(VIEW_STAGE)) $@ $(SPLIT)/$(VIEW_STEP).hash
+	@$(call STAMP,$(VIEW_STAGE)) $@ $(SPLIT)/$(VIEW_STEP).hash flow/lef_antenna.tcl
 
 $(SPLIT)/synth.done: $(SPLIT)/synth.hash
 	$(split_flow) clean_synth synth
@@ -121,6 +121,10 @@ $(SPLIT)/final.done: $(SPLIT)/final.hash
 	$(split_flow) do-finish do-gds
 	touch $@
 
+# The abstract gets the gate and diffusion area behind each pin
+# (flow/lef_antenna.tcl), so that the top's antenna repair sees them.
+ANTENNA_CELL_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
 # Timing views, one session a corner: with several corners loaded the fast
 # view would get the slow clock to output. Each library gets its corner's
 # name, so that a session can hold all three.
@@ -131,7 +135,10 @@ $(VIEWS)/views.done: $(VIEWS)/views.hash
 	  sed 's/^library *( *tbe_split *)/library (tbe_split_'$$corner')/' \
 	    $(SPLIT)/results/ihp-sg13g2/tbe_split/$(VIEW_VARIANT)/tbe_split_$$corner.lib > $(VIEWS)/tbe_split_$$corner.lib; \
 	done
-	cp $(SPLIT)/results/ihp-sg13g2/tbe_split/$(VIEW_VARIANT)/tbe_split.lef $(VIEWS)/
+	LEF_ANTENNA_DB=$(SPLIT)/results/ihp-sg13g2/tbe_split/$(VIEW_VARIANT)/$(VIEW_STAGE).odb \
+	  LEF_ANTENNA_IN=$(SPLIT)/results/ihp-sg13g2/tbe_split/$(VIEW_VARIANT)/tbe_split.lef \
+	  LEF_ANTENNA_OUT=$(VIEWS)/tbe_split.lef LEF_ANTENNA_CELLS=$(ANTENNA_CELL_LEF) \
+	  openroad -exit -no_init flow/lef_antenna.tcl > $(VIEWS)/lef_antenna.log
 	echo $(VIEW_STAGE) > $(VIEWS)/stage.txt
 	touch $@
 
