@@ -162,7 +162,8 @@ $(TOP)/global_place.hash: $(TOP)/floorplan.done FORCE
 $(TOP)/place.hash: $(TOP)/global_place.done FORCE
 	@$(STAMP) $@ $(TOP)/global_place.hash flow/reset_tree.tcl
 $(TOP)/cts.hash: $(TOP)/place.done $(VIEWS)/views.done FORCE
-	@$(STAMP) $@ $(TOP)/place.hash flow/pre_cts.tcl flow/post_cts.tcl flow/tbe/repair.mk $(LIBS)
+	@$(STAMP) $@ $(TOP)/place.hash flow/pre_cts.tcl flow/post_cts.tcl flow/tbe/pre_cts.tcl flow/tbe/post_cts.tcl \
+	    flow/tbe/repair.mk $(LIBS)
 $(TOP)/grt.hash: $(TOP)/cts.done FORCE
 	@$(STAMP) $@ $(TOP)/cts.hash flow/pre_grt.tcl flow/post_grt.tcl
 $(TOP)/route.hash: $(TOP)/grt.done FORCE

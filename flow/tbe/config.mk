@@ -21,3 +21,8 @@ include $(PROJECT_DIR)/flow/common.mk
 export TBE_FENCES = $(WORK_HOME)/fences.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/fences.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_gpl.tcl
+
+# The SRAMs' clock pins stay out of the tree builder and go on leaves of the
+# registers' tree (flow/tbe/pre_cts.tcl, flow/tbe/post_cts.tcl).
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/tbe/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/tbe/post_cts.tcl
