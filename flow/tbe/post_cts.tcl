@@ -12,16 +12,14 @@ foreach entry $::tbe_sram_clocks {
     lassign $entry iterm clock
     lassign [$iterm getAvgXY] found x y
     set best ""
-    foreach net [$block getNets] {
-        if {![regexp "^clkbuf_leaf_\\d+_${clock}_regs\$" [$net getName]]} continue
-        if {[llength [$net getITerms]] > 8} continue
-        foreach driver [$net getITerms] {
-            if {![$driver isOutputSignal]} continue
-            lassign [[$driver getInst] getLocation] bx by
-            set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($scale)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $net]
-            }
+    foreach buffer [$block getInsts] {
+        if {![regexp "^clkbuf_leaf_\\d+_${clock}_regs\$" [$buffer getName]]} continue
+        set net [[$buffer findITerm X] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > 8} continue
+        lassign [$buffer getLocation] bx by
+        set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($scale)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
         }
     }
     if {$best eq ""} {
