@@ -22,7 +22,9 @@ export TBE_FENCES = $(WORK_HOME)/fences.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/fences.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_gpl.tcl
 
-# The SRAMs' clock pins stay out of the tree builder and go on leaves of the
-# registers' tree (flow/tbe/pre_cts.tcl, flow/tbe/post_cts.tcl).
+# The SRAMs' clock pins stay out of the tree builder and join the registers'
+# tree ahead of the registers beside them (flow/tbe/pre_cts.tcl, flow/tbe/post_cts.tcl).
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/tbe/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/tbe/post_cts.tcl
+# The supply grid gains TopMetal2 straps (flow/tbe/pdn.tcl).
+export PDN_TCL = $(PROJECT_DIR)/flow/tbe/pdn.tcl
