@@ -31,6 +31,8 @@ SPLIT_RESULTS := $(SPLIT)/$(call ORFS_RESULTS,tbe_split)
 # the partition's final database is that of its post-route ECO
 SPLIT_FINAL_RESULTS := $(SPLIT)/results/ihp-sg13g2/tbe_split/eco
 TOP_RESULTS := $(TOP)/$(call ORFS_RESULTS,tbe)
+# so is the top's
+TOP_FINAL_RESULTS := $(TOP)/results/ihp-sg13g2/tbe/eco
 VIEWS := $(SPLIT)/views
 
 # The partition's views come from its placement for the top's placement and
@@ -61,7 +63,7 @@ synth: $(SPLIT)/synth.done $(TOP)/synth.done $(BUILD)/cell_counts.txt
 place: $(SPLIT)/place.checked $(TOP)/place.checked
 cts: $(SPLIT)/cts.checked $(TOP)/cts.checked
 route: $(SPLIT)/grt.checked $(TOP)/grt.checked
-final: $(SPLIT)/final.checked $(SPLIT)/eco.done $(TOP)/final.checked
+final: $(SPLIT)/final.checked $(SPLIT)/eco.done $(TOP)/final.checked $(TOP)/eco.done
 views: $(VIEWS)/views.done
 
 # Stamps: a stage reruns when the content of its inputs changes. Each stage
@@ -170,6 +172,10 @@ $(TOP)/route.hash: $(TOP)/grt.done FORCE
 	@$(STAMP) $@ $(TOP)/grt.hash
 $(TOP)/final.hash: $(TOP)/route.done $(VIEWS)/tbe_split.gds FORCE
 	@$(STAMP) $@ $(TOP)/route.hash $(VIEWS)/tbe_split.gds
+$(TOP)/eco_spef.hash: $(TOP)/final.done FORCE
+	@$(STAMP) $@ $(TOP)/final.hash
+$(TOP)/eco.hash: $(TOP)/eco_spef.done FORCE
+	@$(STAMP) $@ $(TOP)/eco_spef.hash flow/eco.tcl flow/eco.mk
 
 $(TOP)/synth.done: $(TOP)/synth.hash
 	$(top_synth) clean_synth do-yosys-canonicalize do-yosys

@@ -32,8 +32,11 @@ $(SPLIT)/eco.done: $(SPLIT)/eco.hash
 	$(call eco_stage,$(split_flow),$(ECO_SPEF_SPLIT))
 	touch $@
 
-# The top's ECO is run by hand for now, on the extraction of a sign-off run
-# of its base database.
-$(TOP)/eco.done: $(TOP_RESULTS)/5_route.odb FORCE
+$(TOP)/eco_spef.done: $(TOP)/eco_spef.hash
+	signoff run signoff/tbe.toml -D variant=base -j $(NUM_CORES) --only parasitics \
+	    --out $(patsubst %/parasitics,%,$(ECO_SPEF_TOP))
+	touch $@
+
+$(TOP)/eco.done: $(TOP)/eco.hash
 	$(call eco_stage,$(top_flow),$(ECO_SPEF_TOP))
 	touch $@

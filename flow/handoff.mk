@@ -9,7 +9,7 @@ HANDOFF_THREADS ?= 1
 HANDOFF_STAGE ?= 6_final
 TOP_HANDOFF_STAGE ?= $(HANDOFF_STAGE)
 SPLIT_HANDOFF_STAGE ?= $(HANDOFF_STAGE)
-TOP_HANDOFF_RESULTS ?= $(TOP_RESULTS)
+TOP_HANDOFF_RESULTS ?= $(if $(filter 6_final,$(TOP_HANDOFF_STAGE)),$(TOP_FINAL_RESULTS),$(TOP_RESULTS))
 SPLIT_HANDOFF_RESULTS ?= $(if $(filter 6_final,$(SPLIT_HANDOFF_STAGE)),$(SPLIT_FINAL_RESULTS),$(SPLIT_RESULTS))
 HANDOFF_VIEWS ?= $(VIEWS)
 HANDOFF_BENCH ?= $(HANDOFF_ROOT)/build/signoff/tbe/report.json
@@ -71,8 +71,8 @@ HANDOFF_BUILT :=
 ifeq ($(SPLIT_HANDOFF_STAGE) $(SPLIT_HANDOFF_RESULTS),6_final $(SPLIT_FINAL_RESULTS))
 HANDOFF_BUILT += $(if $(wildcard $(SPLIT)/eco.done),,$(SPLIT)/eco.done)
 endif
-ifeq ($(TOP_HANDOFF_STAGE) $(TOP_HANDOFF_RESULTS),6_final $(TOP_RESULTS))
-HANDOFF_BUILT += $(if $(wildcard $(TOP)/final.done),,$(TOP)/final.done)
+ifeq ($(TOP_HANDOFF_STAGE) $(TOP_HANDOFF_RESULTS),6_final $(TOP_FINAL_RESULTS))
+HANDOFF_BUILT += $(if $(wildcard $(TOP)/eco.done),,$(TOP)/eco.done)
 endif
 
 .PHONY: handoff handoff-inputs handoff-selftest
@@ -143,10 +143,15 @@ $(HANDOFF_LIBS): $(HANDOFF)/lib/tbe_%.lib: $(HANDOFF)/spef/tbe_%.spef $(HANDOFF_
 	$(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/flow/handoff_lib.tcl $(handoff_log)
 	mv $@.part $@
 
-$(HANDOFF)/lef/tbe.lef: $(HANDOFF_WORK)/tbe.hash $(HANDOFF_ROOT)/flow/handoff_lef.tcl
+# The abstract carries the gate and diffusion area behind each signal pin
+# (flow/lef_antenna.tcl), for the chip's antenna repair.
+$(HANDOFF)/lef/tbe.lef: $(HANDOFF_WORK)/tbe.hash $(HANDOFF_ROOT)/flow/handoff_lef.tcl $(HANDOFF_ROOT)/flow/lef_antenna.tcl
 	mkdir -p $(dir $@) $(HANDOFF_WORK)/logs
-	HANDOFF_DB=$(HANDOFF_DB_tbe) HANDOFF_OUT=$@.part \
+	HANDOFF_DB=$(HANDOFF_DB_tbe) HANDOFF_OUT=$(HANDOFF_WORK)/tbe_abstract.lef \
 	$(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/flow/handoff_lef.tcl $(handoff_log)
+	LEF_ANTENNA_DB=$(HANDOFF_DB_tbe) LEF_ANTENNA_IN=$(HANDOFF_WORK)/tbe_abstract.lef LEF_ANTENNA_OUT=$@.part \
+	LEF_ANTENNA_CELLS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(HANDOFF_OPENROAD) $(HANDOFF_ROOT)/flow/lef_antenna.tcl $(handoff_log)
 	mv $@.part $@
 
 # The final stage has its netlist, written without physical cells. An

@@ -7,7 +7,9 @@ CHECK_RESULTS = $(CHECK_ROOT)/build/flow/$(1)/results/ihp-sg13g2/$(1)/base
 # estimated parasitics where a level has no SPEF. The clock check marks such figures as estimated.
 CHECK_STAGE ?= 6_final
 SPLIT_CHECK_STAGE ?= $(CHECK_STAGE)
-TOP_CHECK := $(call CHECK_RESULTS,tbe)/$(CHECK_STAGE)
+# the final databases are the post-route ECO's
+TOP_CHECK_VARIANT ?= $(if $(filter 6_final,$(CHECK_STAGE)),eco,base)
+TOP_CHECK := $(CHECK_ROOT)/build/flow/tbe/results/ihp-sg13g2/tbe/$(TOP_CHECK_VARIANT)/$(CHECK_STAGE)
 # the partition's final database is its post-route ECO's
 SPLIT_CHECK_VARIANT ?= $(if $(filter 6_final,$(SPLIT_CHECK_STAGE)),eco,base)
 SPLIT_CHECK := $(CHECK_ROOT)/build/flow/tbe_split/results/ihp-sg13g2/tbe_split/$(SPLIT_CHECK_VARIANT)/$(SPLIT_CHECK_STAGE)
@@ -105,7 +107,7 @@ check-power-taps:
 
 # The GDS and its top cell come from GDS= and TOP= on the command line. TOP is taken only from
 # there because the main Makefile uses the same name for the top's build folder.
-ANTENNA_GDS = $(if $(filter command line,$(origin GDS)),$(GDS),$(call CHECK_RESULTS,tbe)/6_final.gds)
+ANTENNA_GDS = $(if $(filter command line,$(origin GDS)),$(GDS),$(CHECK_ROOT)/build/flow/tbe/results/ihp-sg13g2/tbe/eco/6_final.gds)
 ANTENNA_TOP = $(if $(filter command line,$(origin TOP)),$(TOP),tbe)
 check-antenna:
 	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/check_antenna.py --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) \

@@ -2,10 +2,14 @@ include = ["signoff/tbe.limits.toml", "signoff/tbe.power.toml"]
 design = "design.json"
 patience = 4
 
+# the post-route ECO's database; its extraction is made on variant = base
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/tbe/results/ihp-sg13g2/tbe/base/1_2_yosys.v"
-odb = "build/flow/tbe/results/ihp-sg13g2/tbe/base/6_final.odb"
-gds = "build/flow/tbe/results/ihp-sg13g2/tbe/base/6_final.gds"
+odb = "build/flow/tbe/results/ihp-sg13g2/tbe/$variant/6_final.odb"
+gds = "build/flow/tbe/results/ihp-sg13g2/tbe/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -5,52 +5,80 @@
 # An SRAM takes its data about 1 ns after its clock edge at the slow corner
 # (hold 0.99 to 1.08 ns at A_DIN, setup below zero) and gives its read data
 # 5.3 ns after it, while a register's clock to output is about 0.35 ns. Each
-# SRAM is therefore clocked ahead of the registers beside it, by
-# SRAM_CLOCK_LEAD: the write data then meets hold with no delay cells, and
-# the read path gains as much. The pin that flow/tbe/pre_cts.tcl took off
-# its clock goes on the net of the registers' tree that comes nearest to
-# the leaf arrival beside it less the lead, counting 0.4 ps a um of wire,
-# among the tree's nets with fewer than eight loads.
+# SRAM is therefore clocked ahead of the registers beside it, by up to
+# SRAM_CLOCK_LEAD: the write data then needs fewer delay cells for hold,
+# and the read path gains as much. The pin that flow/tbe/pre_cts.tcl took
+# off its clock goes on the nearest leaf net of the registers' tree or on
+# one of the nets above that leaf, within 300 um of the pin and with fewer
+# than eight loads: the one whose arrival, with 0.4 ps a um of wire, comes
+# nearest to the leaf's less the lead; failing that, on the nearest leaf
+# with room. Taps higher up lie a millimetre away, since the tree spends
+# 0.6 ns over its last six levels, so the lead reached is 0.1 to 0.35 ns
+# (trial on record R10's placement) and hold repair gives the rest.
 set ::tbe_sram_clock_lead 0.6
+set ::tbe_sram_clock_reach 300.0
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
 foreach entry $::tbe_sram_clocks {
     lassign $entry iterm clock
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     lassign [$iterm getAvgXY] found x y
-    set nearest ""
-    set candidates {}
+    set leaf ""
     foreach buffer [$block getInsts] {
-        set name [$buffer getName]
-        if {![regexp "^(clkbuf|delaybuf)_.*_${clock}_regs\$" $name]} continue
-        set net [[$buffer findITerm X] getNet]
-        if {$net eq "NULL"} continue
+        if {![regexp "^clkbuf_leaf_\\d+_${clock}_regs\$" [$buffer getName]]} continue
         lassign [$buffer getLocation] bx by
         set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($scale)}]
-        set arrival [get_property [get_pins $name/X] arrival_max_rise]
-        if {[string match clkbuf_leaf_* $name] && ($nearest eq "" || $distance < [lindex $nearest 0])} {
-            set nearest [list $distance $arrival]
-        }
-        if {[llength [$net getITerms]] <= 8} {
-            lappend candidates [list $net $arrival $distance]
+        if {$leaf eq "" || $distance < [lindex $leaf 0]} {
+            set leaf [list $distance $buffer]
         }
     }
-    if {$nearest eq "" || ![llength $candidates]} {
-        error "post_cts: no net of ${clock}'s register tree for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$leaf eq ""} {
+        error "post_cts: no leaf of ${clock}'s register tree for $pin_name"
     }
-    set target [expr {[lindex $nearest 1] - $::tbe_sram_clock_lead}]
+    set buffer [lindex $leaf 1]
+    set target [expr {[get_property [get_pins [$buffer getName]/X] arrival_max_rise] - $::tbe_sram_clock_lead}]
+    # the leaf's net and those above it, up to the tree's root
     set best ""
-    foreach candidate $candidates {
-        lassign $candidate net arrival distance
-        set error [expr {abs($arrival + 0.0004 * $distance - $target)}]
-        if {$best eq "" || $error < [lindex $best 0]} {
-            set best [list $error $net $arrival $distance]
+    while {$buffer ne "NULL"} {
+        set net [[$buffer findITerm X] getNet]
+        lassign [$buffer getLocation] bx by
+        set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($scale)}]
+        set arrival [get_property [get_pins [$buffer getName]/X] arrival_max_rise]
+        if {$distance <= $::tbe_sram_clock_reach && [llength [$net getITerms]] <= 8} {
+            set error [expr {abs($arrival + 0.0004 * $distance - $target)}]
+            if {$best eq "" || $error < [lindex $best 0]} {
+                set best [list $error $net $arrival $distance]
+            }
         }
+        set input [[$buffer findITerm A] getNet]
+        set buffer NULL
+        foreach driver [$input getITerms] {
+            if {[$driver isOutputSignal] && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                set buffer [$driver getInst]
+            }
+        }
+    }
+    # failing that, the nearest leaf with room
+    if {$best eq ""} {
+        foreach buffer [$block getInsts] {
+            if {![regexp "^clkbuf_leaf_\\d+_${clock}_regs\$" [$buffer getName]]} continue
+            set net [[$buffer findITerm X] getNet]
+            if {[llength [$net getITerms]] > 8} continue
+            lassign [$buffer getLocation] bx by
+            set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($scale)}]
+            if {$best eq "" || $distance < [lindex $best 3]} {
+                set best [list 0.0 $net [get_property [get_pins [$buffer getName]/X] arrival_max_rise] $distance]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "post_cts: no net of ${clock}'s register tree with room for $pin_name"
     }
     lassign $best error net arrival distance
     $iterm connect $net
-    puts [format "post_cts: %s/%s on %s, %.0f um from its driver at %.3f ns, target %.3f ns" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $distance $arrival $target]
+    puts [format "post_cts: %s on %s, %.0f um from its driver at %.3f ns, target %.3f ns" \
+        $pin_name [$net getName] $distance $arrival $target]
 }
 
 source [file join [file dirname [info script]] .. post_cts.tcl]
