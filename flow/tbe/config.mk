@@ -26,5 +26,3 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_gpl.tcl
 # tree ahead of the registers beside them (flow/tbe/pre_cts.tcl, flow/tbe/post_cts.tcl).
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/tbe/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/tbe/post_cts.tcl
-# The supply grid gains TopMetal2 straps (flow/tbe/pdn.tcl).
-export PDN_TCL = $(PROJECT_DIR)/flow/tbe/pdn.tcl
