@@ -544,8 +544,20 @@ eight loads on a net. Clock gates are placed at their loads before the tree is
 built, and clock wires use Metal4 and Metal5. The partition's gate is joined
 after the tree at the point whose latency, added to the partition's own
 insertion delay from its timing view, levels the partition's registers with
-the top's. SRAM clock pins are balanced with the registers that feed and
-capture them, and SRAM input hold is met by delay cells from hold repair.
+the top's.
+
+The SRAMs take no part in the tree builder. Given them as sinks, it put
+them on one tree with the clock gates and padded that tree for the gated
+registers below the gates, so that in record R10 an AET SRAM was clocked
+1.04 ns after the registers that write it. An SRAM takes its data about
+1 ns after its clock edge at the slow corner (hold 0.99 to 1.08 ns at
+``A_DIN``) and gives its read data 5.3 ns after it, so it is best clocked
+somewhat ahead of the registers beside it. After the tree each SRAM clock
+pin goes on the nearest leaf net of the registers' tree, or on a net above
+that leaf within 300 um, whichever arrives nearest to 0.6 ns before the
+leaf; failing that, on the nearest leaf with room for it. On R10's
+placement this put the SRAMs 0.1 to 0.35 ns ahead of their registers, and
+hold repair provides the rest of the delay at their inputs.
 
 Floorplan
 =========
@@ -636,8 +648,25 @@ level's routed database is therefore repaired once more on sign-off's
 extraction of every corner, with a setup margin of 0.1 ns and a hold margin
 of 0.03 ns, and every port that meets logic gets a buffer. Only new and
 resized cells move, and only the nets whose pins changed are routed again.
-The partition's views and GDS are written from that database. At the top
-the same step is run by hand until it has been tried there.
+The partition's views and GDS are written from that database, and the
+top's sign-off, own checks and hand-off views read the top's.
+
+Antennas
+--------
+
+Each level's flow repairs antennas after global routing with diodes. A
+hardened block's abstract from OpenROAD has no antenna values, so at the
+level above, a net that ends on the block's pin shows no gate and the
+router's check passes while the GDS joins that net to the gates inside. Two
+measures cover the partition's boundary at the top. Every gate input that
+the partition drives gets a diode beside its cell before global routing.
+Each signal pin of the partition's abstract carries the gate and diffusion
+area that its net inside reaches (``flow/lef_antenna.tcl``, summed from the
+cells' own LEF: 0.18 um2 of gate behind most inputs), so that the top's
+repair sees the gates behind the partition's inputs and protects the nets
+that end there. Record R10's strict check of the top's GDS, made before the
+abstract carried these values, found ratios up to 874 on such nets. The
+top's hand-off abstract carries the same values for the chip.
 
 Power grid
 ----------
@@ -687,3 +716,15 @@ The VDD_SW taps and the south-east VSS tap lie on the partition's straps, and
 the south-east VDD tap at the end of a strap just north of the partition.
 The taps are generated from the floorplan (``make power-taps``) and must be
 generated again when the grid or the outline changes.
+
+This grid does not meet the top's share of the drop. Record R10's sign-off
+gave 30.0 mV (2.50%) on VDD and 29.6 mV (2.46%) on VSS against 1.2%, at
+175 mW. Binned by 250 by 200 um, the drop is 14 to 17 mV even beside the
+western taps and 28 to 30 mV over the packer in the east: each tap feeds
+about 29 mA into a single 2.2 um strap (0.0095 ohm a um), and between
+straps the current crosses on the Metal1 rails, since the top has Metal5
+straps only over the SRAMs. The architecture's grid has Metal5 straps
+running west to east; the top's next grid gets them across the core, with
+wider TopMetal1 straps, which signals do not use. That change reaches the
+partition's floorplan too, since both levels share ``flow/pdn.tcl``, and
+it has not been made.
