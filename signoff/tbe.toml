@@ -11,6 +11,13 @@ synth = "build/flow/tbe/results/ihp-sg13g2/tbe/base/1_2_yosys.v"
 odb = "build/flow/tbe/results/ihp-sg13g2/tbe/$variant/6_final.odb"
 gds = "build/flow/tbe/results/ihp-sg13g2/tbe/$variant/6_final.gds"
 
+# The top has over 10,000 cells, so drc runs the kit's main rules without
+# its extra ones, as sign-off's release does at that size. Sign-off's notes
+# give 20 minutes for the main rules on a 3 by 3 mm die and over an hour with
+# the extra ones; with them, record R10's run had not ended after two hours.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
