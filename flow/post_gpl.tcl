@@ -23,4 +23,31 @@ foreach entry $::fence_blockages {
 }
 puts "post_gpl: [llength $::fence_blockages] keep-outs laid again"
 
+# port buffers
+# buffer_ports gives every port a buffer, and global placement is free to
+# leave it far from its pin. On the fenced placement of record R11 the APB
+# ports' buffers sat 220 um south of their pins, at the foot of the 55 um
+# corridor, so that the 85 port nets ran side by side up the corridor
+# between the input FIFO and AET macros, which block Metal2 to Metal4, and
+# global routing overflowed there (R10, with the buffers at the pins, had no
+# overflow). Each port buffer goes to its pin, just inside the core, and the
+# legaliser puts it on a free site nearby.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set box [$bterm getBBox]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^(input|output)\d+$} [$inst getName]]} continue
+        set master [$inst getMaster]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+        incr moved
+    }
+}
+puts "post_gpl: $moved port buffers moved to their pins"
+
 source [file join [file dirname [info script]] scan_stitch.tcl]
