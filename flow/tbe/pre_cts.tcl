@@ -19,8 +19,8 @@ puts "pre_cts: $unlocked port buffers unlocked"
 # their own and pads it with delay buffers across the die: in record R10 an
 # AET SRAM was clocked 1.04 ns after the registers that write it, and hold
 # at its data pins failed by 1.2 ns at every corner. The pins are left out of
-# the tree here, and flow/tbe/post_cts.tcl puts each on a leaf of the
-# registers' tree beside it.
+# the tree here, and flow/tbe/post_cts.tcl puts each on the registers' tree
+# beside it, somewhat ahead of those registers.
 set ::tbe_sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
