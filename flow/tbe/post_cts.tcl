@@ -82,3 +82,18 @@ foreach entry $::tbe_sram_clocks {
 }
 
 source [file join [file dirname [info script]] .. post_cts.tcl]
+
+# The port buffers that flow/post_gpl.tcl locked at their pins stay locked
+# through the tree's legalisations: freed before them, they were moved 200
+# um down the west corridor again, whose north end the APB registers and
+# their clock buffers fill (record R11). From here on they are free for
+# repair.
+set unlocked 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(input|output)\d+$} [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+        incr unlocked
+    }
+}
+puts "post_cts: $unlocked port buffers unlocked"
+

@@ -2,18 +2,6 @@
 # SRAMs' clock pins are taken off the clock for the tree builder.
 source [file join [file dirname [info script]] .. pre_cts.tcl]
 
-# The port buffers that flow/post_gpl.tcl locked at their pins for the
-# legalisation of placement are free again for the tree's legalisation and
-# for repair.
-set unlocked 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(input|output)\d+$} [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-        incr unlocked
-    }
-}
-puts "pre_cts: $unlocked port buffers unlocked"
-
 # SRAM clocks
 # Given the SRAMs as sinks, the tree builder puts them on a macro tree of
 # their own and pads it with delay buffers across the die: in record R10 an
