@@ -199,6 +199,51 @@ timing. Area is the cell area without macros.
      - 0
      - not ended
      - 1.925
+   * - R11
+     - ``tbe_split``
+     - sign-off, ECO run again
+     - +0.345
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 0.341
+   * - R11
+     - ``tbe``
+     - clock tree, fenced placement
+     - +0.011
+     - 0
+     - -0.117
+     - not run
+     - not run
+     -
+   * - R11
+     - ``tbe``
+     - global route, stopped after 75 minutes
+     -
+     -
+     -
+     - 5,098 after 5 congestion iterations (R10: 3,984)
+     - not run
+     -
+   * - R11
+     - ``tbe``
+     - post-route ECO trial on R10's top
+     - -1.288
+     -
+     - -0.882
+     - 0
+     - 0 (router)
+     -
+   * - R11
+     - ``tbe``
+     - DRC, main rules, on R10's GDS
+     -
+     -
+     -
+     -
+     - 0
+     -
 
 Records:
 
@@ -214,3 +259,4 @@ Records:
    r08-partition-signoff
    r09-first-full-pass
    r10-clean-rebuild
+   r11-top-clocks-ports-eco

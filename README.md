@@ -17,13 +17,20 @@ IHP SG13G2 at 140 MHz, with 16 SRAM macros and an intersection splitter
 reference model and fits sign-off's size bar. Both levels were rebuilt from
 an empty build folder to GDS and run through a full sign-off (record R10).
 The partition `tbe_split` is signed off: after its post-route ECO, its
-run ends SIGNOFF PASS with 29 checks passed. The top misses timing,
+run ends SIGNOFF PASS with 28 checks passed (R11, at commit 3753bf2's
+flow). The top misses timing,
 electrical rules, clock skew and IR drop, its LVS waits for a signed-off
-partition in its own layout, and its DRC has no result yet. The throughput
+partition in its own layout, and its DRC (main rules) passed only on R10's
+GDS, in a run of its own. The throughput
 goal is not met. Flow and sign-off figures come from R10: the
 partition from the flow of commit 3cea522 (its post-route ECO), the top from
 that of commit 7291ccd, built on the views of the partition before its ECO.
-The placement changes of commit eb693e9 have not been routed yet. Bench,
+Since then (record R11) the partition's sign-off was run again on its
+rebuilt ECO and passed with the same figures; the top's flow gained SRAM
+clocks taken from the registers' tree, port buffers held at their pins, the
+partition's abstract with antenna values, and its own post-route ECO in
+`make final`. The top has not yet been routed with these changes: at the
+time of writing its fourth placement of R11 was in global routing. Bench,
 coverage and mutant figures come from the CI dry run at 4c870cc.
 
 ## Targets and results
@@ -32,12 +39,13 @@ coverage and mutant figures come from the CI dry run at 4c870cc.
 |---|---|---|---|
 | Setup, `tbe`, sign-off | met | -4.402 ns slow (1,205 endpoints), +0.302 typical, +2.312 fast | R10 |
 | Hold, `tbe`, sign-off | met | -1.198 ns slow, -0.872 typical, -0.718 fast | R10 |
+| Setup and hold, `tbe`, after the post-route ECO | met | -1.288 ns setup and -0.882 ns hold slow, by the ECO's own timing on sign-off's extraction of R10's top; sign-off not run on it | trial, R11 |
 | Setup and hold, flat across both levels | met | setup -4.567 ns slow, +2.293 fast; hold -1.259 ns slow, -0.760 fast | `make check-flat-timing`, R10 |
 | Clock skew between related registers | at most 0.5 ns | 1.295 ns slow, 0.848 fast (sort unit) | `make check-clocks`, R10 |
-| Setup, `tbe_split`, sign-off | met | +0.345 ns slow, +2.150 typical, +2.984 fast | R10 |
-| Hold, `tbe_split`, sign-off | met | +0.133 ns slow, +0.057 typical, +0.021 fast | R10 |
-| Sign-off, `tbe_split` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R10 |
-| Sign-off, `tbe` | SIGNOFF PASS | not reached: `drc`, `levels` and `record` had not ended after two hours when R10 was written up; every other check has its result | R10 |
+| Setup, `tbe_split`, sign-off | met | +0.345 ns slow, +2.150 typical, +2.984 fast | R10, again in R11 |
+| Hold, `tbe_split`, sign-off | met | +0.133 ns slow, +0.057 typical, +0.021 fast | R10, again in R11 |
+| Sign-off, `tbe_split` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R11 |
+| Sign-off, `tbe` | SIGNOFF PASS | not reached: R10's full run failed on the checks listed below; `drc` with the kit's main rules found no marker on R10's GDS in a run of its own (R11) | R10, R11 |
 | Peak-workload throughput | at least 90% | 73.70% | bench `workload`, R05 |
 | Wide-band throughput | | 32.28% | bench `wide`, R05 |
 | Latency, band within sorter width | at most 30 cycles | 26 cycles | `make check-latency`, R10 |
@@ -88,9 +96,11 @@ Open, each with its row in `signoff/pending`:
   its ECO, and sign-off looks inside a hardened block only through that
   block's passing run on the same GDS. The top is rebuilt on the ECO's views
   and GDS at its next run.
-- Top `drc`: the kit's decks ran on the top's GDS for more than two hours in
-  R10's sign-off run and had not ended when the run was written up, so
-  there is no DRC result for the top.
+- Top `drc`: with the kit's extra rules R10's run had not ended after two
+  hours. The top now runs the main rules without the extra ones, as
+  sign-off's release does above 10,000 cells (`signoff/tbe.toml`), and on
+  R10's GDS they found no marker in 55 minutes (R11); the top's next GDS has
+  not been checked.
 - Utilisation: 52.6% of the core against 47%. The outline was sized from
   the synthesised cells, and scan, reset trees, the clock tree and repair
   added 44% to them.
@@ -101,10 +111,11 @@ Open, each with its row in `signoff/pending`:
   781 inside the partition's outline near its west edge, where its input
   pins lie, and Metal2 up to 267
   at an input FIFO SRAM.
-  The partition's input pins at the top carry no diodes (those beside the
+  The partition's input pins at the top carried no diodes (those beside the
   pins crowded the corridor west of the partition and left global route
-  with overflow), and sign-off's antenna check notes that it cannot judge
-  them, since the partition's LEF has no antenna values.
+  with overflow), and its abstract had no antenna values. The abstract now
+  carries the gate and diffusion area behind each pin, so that the top's
+  antenna repair sees them (R11); no top GDS has been built with it yet.
 - Throughput: 73.70% against 90%. At width 6 the workload is bound by results
   that arrive a fixed 14 bands after issue (R05).
 - Wide-band throughput is 32.28%: ended entries are read again until a
@@ -145,11 +156,19 @@ Open, each with its row in `signoff/pending`:
   run's first scan count to its 8,000th, with `live_count` up to 400 and
   `count_survive` set) shows no difference in any output or in those five
   registers.
-- CI takes 37 minutes, above the 20 minutes aimed at.
+- The top's post-route ECO has been run only as a trial on R10's routed top
+  (R11), where it left the sort unit's hold at -0.882 ns: hold repair cannot
+  delay those paths without breaking their setup, since the unit's registers
+  are clocked up to 0.94 ns apart.
+- The top's global route on the fenced placement needed far longer than
+  R10's and took the non-default rule off clock nets (R11). Moving the APB
+  port buffers back to their pins took most of the new overflow away; the
+  fourth placement was still in global routing when R11 was written up.
+- CI takes 32 to 37 minutes, above the 20 minutes aimed at.
 - `make signoff` has not yet been run as one command from a clean checkout.
   R10 ran its parts in turn from an empty build folder: `make final`, the
-  partition's ECO (`make eco-split`, now part of `make final`), both
-  sign-off runs and each own script.
+  partition's ECO (now part of `make final`, with the top's), both sign-off
+  runs and each own script.
 
 ## Building and testing
 
@@ -167,16 +186,16 @@ It runs the model's unit tests, the bench, coverage and mutants through
 `signoff`, the self-tests of the floorplan check, the own scripts and the
 hand-off checks, the latency measurement, both levels through placement with
 their checks, `signoff run --early` on both levels, and the floorplan check.
-On a clean clone at 4c870cc, with other runs on the machine, it passed in
-37 minutes (the bench with coverage and mutants 417 s, the top's placement 1,325 s, the partition's 197 s, the early sign-off runs 183 s).
+On a clean clone at b739644, with other runs on the machine, it passed in
+32 minutes (the bench with coverage and mutants 386 s, the top's placement
+1,142 s, the partition's 194 s, the early sign-off runs 136 s).
 
 | Target | Result |
 |---|---|
 | `make synth` | both levels synthesised, cell counts in `build/flow/cell_counts.txt` |
 | `make place` | both levels through detailed placement, with checks |
 | `make cts`, `make route` | clock tree with timing repair, global route |
-| `make final` | detailed routing, fill, final report and GDS of both levels, and the partition's post-route ECO (`make eco-split`), whose database the partition's views, sign-off and hand-off take |
-| `make eco-top` | the same ECO on the top's routed database, by hand, on the extraction in `build/signoff/tbe-base/parasitics` |
+| `make final` | detailed routing, fill, final report and GDS of both levels, and each level's post-route ECO (`make eco-split`, `make eco-top`) on sign-off's extraction of its base database; sign-off, the own checks, the partition's views and the hand-off take the ECO's databases |
 | `make signoff` | `make final`, then `signoff` at both levels and the own scripts |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, UPF and scan order in `build/handoff/` |
 | `make check-scripts` | the own scripts: latency, utilisation, clocks, flat timing, scan flush, power-down, IR taps against the floorplan, strict antenna check of the top's GDS |
