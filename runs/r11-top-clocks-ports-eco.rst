@@ -124,6 +124,25 @@ of the tree's hook (``flow/tbe/post_cts.tcl``). They stay at their pins
        final |       0 |     967 |            0 |    +0.4% |  -0.007 |  -0.007 | u_aet/u_side0_lane1_hi/g_256x48.u_macro/A_DIN[1]
    [INFO RSZ-0032] Inserted 967 hold buffers.
 
+.. image:: img/r11_tbe_cts.png
+   :width: 100%
+
+The top after the tree on the fourth placement, from ``flow/check.sh tbe
+build/flow/tbe cts full``. Colours: sort unit red, scheduler blue (in its
+fence west of the centre band), AET green, loader orange, lanes purple and
+brown, packer pink, clock tree cyan, winding unit olive. The sort unit
+still lies in a northern part in the centre band and a southern part below
+the southern AET row. The check's figures at the slow corner, on placement
+parasitics:
+
+.. code-block:: text
+
+   TIMING cts func_on slow setup_wns -0.448 setup_tns -5.4 hold_wns 0.019 hold_tns 0.00
+   TIMING cts func_on slow sram_inputs hold_failing 0 of 3488 hold_worst 0.000
+   TIMING cts func_on slow latency registers count 15564 min 2.291 median 2.571 p99 2.858 max 2.958 spread 0.667
+   TIMING cts func_on slow latency macros count 17 min 1.219 median 2.472 p99 2.749 max 2.749 spread 1.530
+   TIMING cts func_on fast setup_wns 2.243 setup_tns 0.0 hold_wns 0.025 hold_tns 0.00
+
 A global route of its tree database cut off after five congestion
 iterations gave 4,207 overflows in all (R10 3,984), 171 of them in the APB
 region (first placement 1,067), on the APB's gated clock nets and the nets
