@@ -6,8 +6,9 @@ This record covers the changes made to the top after R10 and the runs that
 decided them: the SRAMs' clock pins taken out of the tree builder, the
 partition's abstract given antenna values, three top placements, a trial of
 the post-route ECO on R10's routed top, and the kit's main DRC rules on
-R10's top GDS. Every run was made with ``make final NUM_CORES=10`` on the
-RTL frozen at 8011663, or by hand where this record says so.
+R10's top GDS. The flow runs were made with ``make final NUM_CORES=10``
+(the first placement with a make of the top's placement alone) on the RTL
+frozen at 8011663; the others were made by hand, as this record says.
 
 Partition
 ---------
