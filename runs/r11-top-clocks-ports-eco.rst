@@ -148,9 +148,14 @@ A global route of its tree database cut off after five congestion
 iterations gave 4,207 overflows in all (R10 3,984), 171 of them in the APB
 region (first placement 1,067), on the APB's gated clock nets and the nets
 from the port buffers to its registers. The flow's own global route had
-taken the rule off ``clk_apb`` and one more clock net and was still in its
-extra iterations when this record was written; its result is not part of
-it.
+taken the rule off seven clock nets of the APB tree (``clk_apb``, its root,
+the register file's gated root, a delay net and three more) after 75
+minutes and was still in its extra iterations when this record was
+written, so the stop ended it; it has no result. Each such round is 30
+iterations of about 8 minutes, where R10's whole global route took 17.
+Taking the non-default rule off the APB clock nets before global routing,
+as the router does one net a round, and giving the register file more
+room at the corridor's north end are the next changes.
 
 Post-route ECO at the top, on R10
 ---------------------------------

@@ -29,8 +29,9 @@ Since then (record R11) the partition's sign-off was run again on its
 rebuilt ECO and passed with the same figures; the top's flow gained SRAM
 clocks taken from the registers' tree, port buffers held at their pins, the
 partition's abstract with antenna values, and its own post-route ECO in
-`make final`. The top has not yet been routed with these changes: at the
-time of writing its fourth placement of R11 was in global routing. Bench,
+`make final`. The top has not yet been routed with these changes: the
+global route of R11's fourth placement was still taking the non-default
+rule off APB clock nets one round at a time when R11 was written up. Bench,
 coverage and mutant figures come from the CI dry run at 4c870cc.
 
 ## Targets and results
@@ -163,7 +164,8 @@ Open, each with its row in `signoff/pending`:
 - The top's global route on the fenced placement needed far longer than
   R10's and took the non-default rule off clock nets (R11). Moving the APB
   port buffers back to their pins took most of the new overflow away; the
-  fourth placement was still in global routing when R11 was written up.
+  fourth placement's global route had taken the rule off seven APB clock
+  nets and had not ended when R11 was written up.
 - CI takes 32 to 37 minutes, above the 20 minutes aimed at.
 - `make signoff` has not yet been run as one command from a clean checkout.
   R10 ran its parts in turn from an empty build folder: `make final`, the
