@@ -218,5 +218,6 @@ grid); it has not been made.
 CI
 --
 
-A dry run of ``.ci/run`` with an empty HOME in a clean checkout of commit
-b739644 passed in 1,948 s (bench 386 s, top placement 1,142 s).
+Dry runs of ``.ci/run`` with an empty HOME in clean checkouts passed at
+commit b739644 in 1,948 s (bench 386 s, top placement 1,142 s) and at
+9a5eff8 in 1,729 s (bench 420 s, top placement 924 s).

@@ -166,7 +166,7 @@ Open, each with its row in `signoff/pending`:
   port buffers back to their pins took most of the new overflow away; the
   fourth placement's global route had taken the rule off seven APB clock
   nets and had not ended when R11 was written up.
-- CI takes 32 to 37 minutes, above the 20 minutes aimed at.
+- CI takes 29 to 37 minutes, above the 20 minutes aimed at.
 - `make signoff` has not yet been run as one command from a clean checkout.
   R10 ran its parts in turn from an empty build folder: `make final`, the
   partition's ECO (now part of `make final`, with the top's), both sign-off
@@ -188,9 +188,9 @@ It runs the model's unit tests, the bench, coverage and mutants through
 `signoff`, the self-tests of the floorplan check, the own scripts and the
 hand-off checks, the latency measurement, both levels through placement with
 their checks, `signoff run --early` on both levels, and the floorplan check.
-On a clean clone at b739644, with other runs on the machine, it passed in
-32 minutes (the bench with coverage and mutants 386 s, the top's placement
-1,142 s, the partition's 194 s, the early sign-off runs 136 s).
+On a clean clone at 9a5eff8, with other runs on the machine, it passed in
+29 minutes (the bench with coverage and mutants 420 s, the top's placement
+924 s, the partition's 166 s, the early sign-off runs 131 s).
 
 | Target | Result |
 |---|---|
