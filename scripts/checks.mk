@@ -15,7 +15,9 @@ SPLIT_CHECK_VARIANT ?= $(if $(filter 6_final,$(SPLIT_CHECK_STAGE)),eco,base)
 SPLIT_CHECK := $(CHECK_ROOT)/build/flow/tbe_split/results/ihp-sg13g2/tbe_split/$(SPLIT_CHECK_VARIANT)/$(SPLIT_CHECK_STAGE)
 # Per-corner parasitics, {corner} is slow or fast. The flow's final stage
 # extracts one nominal SPEF, so the final databases are timed on sign-off's
-# own extraction of each corner, which make signoff runs first.
+# own extraction of each corner. make signoff runs that extraction first, into
+# a folder of its own, since a full sign-off run empties its folder as it starts.
+SIGNOFF_SPEF ?= $(CHECK_ROOT)/build/signoff/{level}-final/parasitics
 ifeq ($(CHECK_STAGE),6_final)
 TOP_CHECK_SPEF ?= $(CHECKS)/spef/tbe_{corner}.spef
 SPLIT_CHECK_SPEF ?= $(CHECKS)/spef/tbe_split_{corner}.spef
@@ -59,14 +61,14 @@ check-utilization:
 	    --top $(TOP_CHECK).odb --split $(SPLIT_CHECK).odb
 
 $(CHECKS)/spef/%_slow.spef: FORCE_SPEF
-	test -f $(CHECK_ROOT)/build/signoff/$*/parasitics/slow_1p08V_125C.spef
+	test -f $(subst {level},$*,$(SIGNOFF_SPEF))/slow_1p08V_125C.spef
 	mkdir -p $(dir $@)
-	ln -sfn $(CHECK_ROOT)/build/signoff/$*/parasitics/slow_1p08V_125C.spef $@
+	ln -sfn $(subst {level},$*,$(SIGNOFF_SPEF))/slow_1p08V_125C.spef $@
 
 $(CHECKS)/spef/%_fast.spef: FORCE_SPEF
-	test -f $(CHECK_ROOT)/build/signoff/$*/parasitics/fast_1p32V_m40C.spef
+	test -f $(subst {level},$*,$(SIGNOFF_SPEF))/fast_1p32V_m40C.spef
 	mkdir -p $(dir $@)
-	ln -sfn $(CHECK_ROOT)/build/signoff/$*/parasitics/fast_1p32V_m40C.spef $@
+	ln -sfn $(subst {level},$*,$(SIGNOFF_SPEF))/fast_1p32V_m40C.spef $@
 
 .PHONY: FORCE_SPEF
 FORCE_SPEF:

@@ -97,3 +97,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "post_cts: $unlocked port buffers unlocked"
 
+
+# The top's clock nets route without the tree's non-default rule. Under the
+# congestion at the west corridor's north end the global router dropped the
+# rule from the APB tree's nets itself, one net per 30-iteration round, and
+# had not finished after 75 minutes (record R11).
+set plain 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr plain
+    }
+}
+puts "post_cts: non-default rule taken off $plain nets"
