@@ -589,8 +589,8 @@ columns along the data flow, with pin corridors of 55 and 40 um between them.
      - 725 um
      - input FIFO macros at the north and south edges, loader between them,
        ``s_axis_`` pins at mid height, the west part of the scheduler's fence
-       at mid height; the registers and power controller by the APB pins at
-       the north end of the west corridor
+       at mid height; the registers and power controller by the APB and
+       power pins on the west edge below the northern FIFO macro
    * - Middle
      - about 1680 um
      - AET in four rows with a lane channel between each pair; a centre band
@@ -613,8 +613,11 @@ centre line.
 
 SRAM pins are on the bottom edge on Metal2, and the macros block Metal1 to
 Metal4. Every macro faces a channel (R0 with its pins down, MX with its pins
-up). APB and power pins are on the north edge, clock, reset and scan pins on
-the south edge. Signals use Metal1 to Metal5; the grid uses Metal5 and
+up). APB and power pins are on the west edge between the ``s_axis_`` pins
+and the northern FIFO macro, 220 to 470 um below the die's top edge. In the
+north end of the west corridor, where they were first placed, the register
+file and its port nets overflowed the global route. Clock, reset and scan
+pins are on the south edge. Signals use Metal1 to Metal5; the grid uses Metal5 and
 TopMetal1, and TopMetal2 belongs to the chip.
 
 Placement

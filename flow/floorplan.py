@@ -265,7 +265,10 @@ def pins_tbe():
     return [
         ("west", middle - 150, middle + 150, "s_axis_*"),
         ("east", MARGIN_Y + channel_bottom + 20, MARGIN_Y + channel_top - 20, "m_axis_*"),
-        ("north", *corridor, "clk_apb rst_apb_n apb_* pwr_*"),
+        # APB and power pins below the northern input FIFO, in open space. At
+        # the north end of the west corridor the register file and its 85
+        # port nets overflowed the global route (record R12).
+        ("west", height - 470, height - 220, "clk_apb rst_apb_n apb_* pwr_*"),
         ("south", centre - 5, centre + 5, "clk_core"),
         ("south", *corridor, "rst_core_n scan_*"),
     ]
