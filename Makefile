@@ -262,21 +262,25 @@ ci:
 
 # Every level from its RTL to GDS, then sign-off at each level and the own
 # scripts. Sign-off's extraction of both levels comes first, for the scripts'
-# timing; the two sign-off runs and the scripts then run side by side, each
-# into its own log. Every step runs even when another failed, and the target
-# fails if any did.
+# timing. The partition's sign-off runs next, since the top's lvs and levels
+# checks read its report; the top's sign-off and the scripts then run side
+# by side, each into its own log. Every step runs even when another failed,
+# and the target fails if any did.
 SIGNOFF_LOGS := build/signoff/logs
+# The scripts' make is called by name: make -n runs every recipe line that
+# names $(MAKE), and this one would start both sign-off runs.
+SCRIPTS_MAKE := make --no-print-directory
 signoff: final
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	for level in tbe_split tbe; do \
 	  signoff run signoff/$$level.toml -j $(NUM_CORES) --only parasitics --out build/signoff/$$level-final || status=1; \
 	done; \
-	signoff run signoff/tbe_split.toml -j 4 --out build/signoff/tbe_split > $(SIGNOFF_LOGS)/tbe_split.log 2>&1 & split=$$!; \
+	signoff run signoff/tbe_split.toml -j $(NUM_CORES) --out build/signoff/tbe_split || status=1; \
 	signoff run signoff/tbe.toml -j 8 --out build/signoff/tbe > $(SIGNOFF_LOGS)/tbe.log 2>&1 & top=$$!; \
-	$(MAKE) --no-print-directory check-scripts > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
-	wait $$split || status=1; wait $$top || status=1; wait $$checks || status=1; \
-	cat $(SIGNOFF_LOGS)/tbe_split.log $(SIGNOFF_LOGS)/tbe.log $(SIGNOFF_LOGS)/checks.log; \
+	$(SCRIPTS_MAKE) check-scripts > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
+	wait $$top || status=1; wait $$checks || status=1; \
+	cat $(SIGNOFF_LOGS)/tbe.log $(SIGNOFF_LOGS)/checks.log; \
 	exit $$status
 
 clean-flow:

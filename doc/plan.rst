@@ -728,6 +728,40 @@ about 29 mA into a single 2.2 um strap (0.0095 ohm a um), and between
 straps the current crosses on the Metal1 rails, since the top has Metal5
 straps only over the SRAMs. The architecture's grid has Metal5 straps
 running west to east; the top's next grid gets them across the core, with
-wider TopMetal1 straps, which signals do not use. That change reaches the
-partition's floorplan too, since both levels share ``flow/pdn.tcl``, and
-it has not been made.
+wider TopMetal1 straps, which signals do not use.
+
+Estimates with OpenROAD's own static analysis on the top's placement, fed
+at the same taps and with the kit's resistances (record R12), put the
+present grid at 2.55% and 2.57%, close to sign-off. Metal5 straps alone
+do not suffice, since each tap's current still runs along one narrow
+TopMetal1 strap before Metal5 can spread it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added to the present grid
+     - VDD
+     - VSS
+   * - Metal5, 4 um every 75.6 um a net
+     - 1.93%
+     - 2.02%
+   * - Metal5, 4 um every 37.8 um a net
+     - 1.65%
+     - 1.78%
+   * - Metal5, 4 um every 37.8 um, TopMetal1 6 um
+     - 1.11%
+     - 1.12%
+   * - Metal5, 4 um every 37.8 um, TopMetal1 8 um
+     - 1.03%
+     - 1.04%
+
+The last row is the top's next grid. Its Metal5 straps take a sixth of the
+top's Metal5 tracks, which are a fifth used, and each strap is centred on a
+rail of its own net, so that no rail loses its stack to TopMetal1. The
+power grid generator cannot place Metal5 straps in a core grid that joins
+Metal1 straps straight to TopMetal1 (it then counts the rails between the
+Metal5 straps as unconnected channels), so they are added by a script
+after it. Wider TopMetal1 straps do not fit the 8.6 um channel between the
+core's west edge and the input FIFO macros, where the generator stops; the
+first strap there has to start east of the macros. None of this has been
+built yet.

@@ -245,6 +245,43 @@ timing. Area is the cell area without macros.
      - 0
      -
 
+   * - R12
+     - ``tbe``
+     - global route, fourth placement without clock rules
+     -
+     -
+     -
+     - 189, in the APB corner; stopped in antenna repair
+     - not run
+     -
+   * - R12
+     - ``tbe``
+     - global route, APB pins on the west edge
+     - -3.613
+     - -857.6
+     - -1.112
+     - 0
+     - not run
+     - 1.904
+   * - R12
+     - ``tbe``
+     - sign-off, before the post-route ECO
+     - -8.806
+     - -3489
+     - -0.843
+     - 0
+     - 0
+     - 1.904
+   * - R12
+     - ``tbe``
+     - global placement, sort unit fenced, not timing-driven
+     -
+     -
+     -
+     - 201 after 20 congestion iterations
+     - not run
+     -
+
 Records:
 
 .. toctree::
@@ -260,3 +297,4 @@ Records:
    r09-first-full-pass
    r10-clean-rebuild
    r11-top-clocks-ports-eco
+   r12-top-rebuild-signoff

@@ -10,50 +10,46 @@ IHP SG13G2 at 140 MHz, with 16 SRAM macros and an intersection splitter
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![tbe at global route, cells coloured by unit](runs/img/r10_tbe_grt.png)
+![tbe routed, before its post-route ECO, cells coloured by unit](runs/img/r12_tbe_final.png)
 
 **Status: not signed off.** The RTL is frozen at commit 8011663 with
 `SORT_WIDTH` 6; it passes its bench, coverage and mutant bars against the
-reference model and fits sign-off's size bar. Both levels were rebuilt from
-an empty build folder to GDS and run through a full sign-off (record R10).
-The partition `tbe_split` is signed off: after its post-route ECO, its
-run ends SIGNOFF PASS with 28 checks passed (R11, at commit 3753bf2's
-flow). The top misses timing,
-electrical rules, clock skew and IR drop, its LVS waits for a signed-off
-partition in its own layout, and its DRC (main rules) passed only on R10's
-GDS, in a run of its own. The throughput
-goal is not met. Flow and sign-off figures come from R10: the
-partition from the flow of commit 3cea522 (its post-route ECO), the top from
-that of commit 7291ccd, built on the views of the partition before its ECO.
-Since then (record R11) the partition's sign-off was run again on its
-rebuilt ECO and passed with the same figures; the top's flow gained SRAM
-clocks taken from the registers' tree, port buffers held at their pins, the
-partition's abstract with antenna values, and its own post-route ECO in
-`make final`. The top has not yet been routed with these changes: the
-global route of R11's fourth placement was still taking the non-default
-rule off APB clock nets one round at a time when R11 was written up. Bench,
-coverage and mutant figures come from the CI dry run at 4c870cc.
+reference model and fits sign-off's size bar. The partition `tbe_split` is
+signed off: after its post-route ECO its run ends SIGNOFF PASS (R11, at
+commit 3753bf2's flow; again in R12, with 29 checks passed). The top was rebuilt in R12
+(flow of commit cbc9111) on the partition's post-route views and GDS, with
+its APB and power pins on the west edge and its clock nets routed without
+the tree's non-default rule: it routes with no overflow and no router or
+antenna violation, and its sign-off before the post-route ECO passes
+`drc` (main rules), `lvs`, `levels`, `routing`, `antenna`, `equiv`,
+`crossings`, `gatesim` and `power`, but misses timing, electrical rules,
+clocks and IR drop. Its post-route ECO had repaired the timing and was
+routing when R12 was written up, so no sign-off run has been made on it,
+and `make signoff` has not yet run to its end. The throughput goal is not
+met. Top figures come from R12's run on the base database, partition
+figures from R11. Bench, coverage and mutant figures come from the CI dry
+run at 4c870cc.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, `tbe`, sign-off | met | -4.402 ns slow (1,205 endpoints), +0.302 typical, +2.312 fast | R10 |
-| Hold, `tbe`, sign-off | met | -1.198 ns slow, -0.872 typical, -0.718 fast | R10 |
-| Setup and hold, `tbe`, after the post-route ECO | met | -1.288 ns setup and -0.882 ns hold slow, by the ECO's own timing on sign-off's extraction of R10's top; sign-off not run on it | trial, R11 |
-| Setup and hold, flat across both levels | met | setup -4.567 ns slow, +2.293 fast; hold -1.259 ns slow, -0.760 fast | `make check-flat-timing`, R10 |
-| Clock skew between related registers | at most 0.5 ns | 1.295 ns slow, 0.848 fast (sort unit) | `make check-clocks`, R10 |
-| Setup, `tbe_split`, sign-off | met | +0.345 ns slow, +2.150 typical, +2.984 fast | R10, again in R11 |
-| Hold, `tbe_split`, sign-off | met | +0.133 ns slow, +0.057 typical, +0.021 fast | R10, again in R11 |
-| Sign-off, `tbe_split` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R11 |
-| Sign-off, `tbe` | SIGNOFF PASS | not reached: R10's full run failed on the checks listed below; `drc` with the kit's main rules found no marker on R10's GDS in a run of its own (R11) | R10, R11 |
+| Setup, `tbe`, sign-off | met | -8.806 ns slow (1,581 endpoints), -2.389 typical, fast met; before the post-route ECO | R12 |
+| Hold, `tbe`, sign-off | met | -0.843 ns slow, -0.764 typical, -0.713 fast; before the post-route ECO | R12 |
+| Setup and hold, `tbe`, after the post-route ECO | met | setup -0.672 ns after repair and hold -0.446 ns, by the ECO's own timing on sign-off's extraction, before its routing; sign-off not run on it | R12 |
+| Setup and hold, flat across both levels | met | setup -9.015 ns slow, +1.169 fast; hold -0.915 ns slow, -0.744 fast; top before its post-route ECO | `make check-flat-timing`, R12 |
+| Clock skew between related registers | at most 0.5 ns | 1.772 ns slow, 1.134 fast (sort unit); top before its post-route ECO | `make check-clocks`, R12 |
+| Setup, `tbe_split`, sign-off | met | +0.345 ns slow, +2.150 typical, +2.984 fast | R10, again in R11 and R12 |
+| Hold, `tbe_split`, sign-off | met | +0.133 ns slow, +0.057 typical, +0.021 fast | R10, again in R11 and R12 |
+| Sign-off, `tbe_split` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | R11, again in R12 |
+| Sign-off, `tbe` | SIGNOFF PASS | not reached: SIGNOFF FAIL before the post-route ECO, 22 checks passed, `drc`, `lvs` and `levels` among them; open `slack`, `electrical`, `clocks`, `ir`, `rtl`, `goals`, and no `record` row yet | R12 |
 | Peak-workload throughput | at least 90% | 73.70% | bench `workload`, R05 |
 | Wide-band throughput | | 32.28% | bench `wide`, R05 |
-| Latency, band within sorter width | at most 30 cycles | 26 cycles | `make check-latency`, R10 |
+| Latency, band within sorter width | at most 30 cycles | 26 cycles | `make check-latency`, R12 |
 | Cells, `tbe` | about 25,000 (bar 75,000) | 78,931 at synthesis, 107,396 placed; size check passes | R10 |
 | Cells, `tbe_split` | about 6,000 (bar 18,000) | 15,205 at synthesis, 20,539 placed; size check passes | R10 |
-| Utilisation, `tbe` | 47%, outline 2:1 | core 3696.96 x 1848.42 um, derived for 47.09% from the frozen netlist's synthesis; 52.6% of it once placed and routed, with scan, trees and repair | `doc/plan.rst`, `make check-utilization`, R10 |
-| Static IR drop | 1.2% at `tbe`, 0.4% at `tbe_split` | `tbe_split` 0.126%; `tbe` 2.50% (VDD) and 2.46% (VSS) at five taps a rail | R10 |
+| Utilisation, `tbe` | 47%, outline 2:1 | core 3696.96 x 1848.42 um, derived for 47.09% from the frozen netlist's synthesis; 52.2% of it once placed and routed, with scan, trees and repair | `doc/plan.rst`, `make check-utilization`, R12 |
+| Static IR drop | 1.2% at `tbe`, 0.4% at `tbe_split` | `tbe_split` 0.126%; `tbe` 2.58% (VDD) and 2.78% (VSS) at five taps a rail | R10, R12 |
 | Bench | every run passes | 12 of 12 | `signoff run --only bench` |
 | Coverage | 90% lines and branches | passes | `signoff run --only coverage` |
 | Mutants, `tbe` | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI dry run |
@@ -69,42 +65,40 @@ the power-down simulation on the final netlists, both levels routed to GDS
 from an empty build folder, the partition's sign-off (SIGNOFF PASS after its
 post-route ECO), the top's structure, crossings, equivalence, gate-level
 simulation, routing, antenna, power, placement, grid and constraint checks,
+the top's DRC with the kit's main rules, LVS and levels on R12's layout,
 the size bar, the latency bound, the own sign-off scripts with their
 self-tests, and the hand-off and sign-off targets.
 
 Open, each with its row in `signoff/pending`:
 
-- Top timing: setup -4.402 ns and hold -1.198 ns at the slow corner at
-  sign-off, -4.567 and -1.259 ns flat across both levels. The top has no
-  repair after its clock tree, its units spread over the larger core (the
-  sort unit in two parts whose registers are clocked 1.3 ns apart), and SRAM
-  write data reaches the macros inside their hold time. The post-route ECO
-  that closed the partition has not been run at the top, and the placement
-  changes of commit eb693e9 (scheduler fence, SRAM read registers at the
-  macros) have not been routed.
-- Top `electrical`: 944 pins over the slew limit (up to 9.4 ns), 319 over
-  the capacitance limit (up to 915 fF), 8 over the fanout limit.
-- Top `clocks`: port skew 0.569 ns against 0.5 and 742 ps of clock slew on
-  one sort leaf net at the typical corner; `make check-clocks` gives 1.295
-  ns of skew between related registers against 0.5 ns.
-- Top `ir`: 2.50% on VDD and 2.46% on VSS against 1.2%, with each rail fed
-  at five taps.
+- Top timing: before its post-route ECO, setup -8.806 ns and hold -0.843
+  ns at the slow corner at sign-off (R12). The sort unit still lies in two
+  parts, in the centre band and below the southern AET row, and its worst
+  paths and its gated clock nets cross that macro row, each crossing a net
+  of 1.5 to 2.5 mm routed round it. The post-route ECO took setup to -0.672
+  ns and hold to -0.446 ns by its own timing before its routing; sign-off
+  has not run on its result. A fence that held the unit in the centre band
+  stopped the timing-driven placement (RSZ-2008) and, placed without timing,
+  moved the congestion to the unit's output nets (R12).
+- Top `electrical`: 1,521 pins over the slew limit (up to 8.9 ns), 488 over
+  the capacitance limit (up to 760 fF), 7 over the fanout limit, before the
+  ECO, whose design repair inserted 400 buffers (R12).
+- Top `clocks`: port skew 0.558 ns against 0.5 and 856 ps of clock slew on
+  7 sort unit pins at the typical corner; `make check-clocks` gives 1.772
+  ns of skew between related registers of the sort unit against 0.5 (R12).
+- Top `ir`: 2.58% on VDD and 2.78% on VSS against 1.2%, with each rail fed
+  at five taps (R12). OpenROAD's own analysis puts Metal5 straps across the
+  core with 8 um TopMetal1 straps at about 1.04% (doc/plan.rst, Power grid);
+  that grid is not built.
 - Top `rtl`: 909 registers in arrays of packed words are reported as
   differing from the RTL under names that the RTL does not have, while
   `equiv` against the synthesised netlist and the gate-level runs pass; not
   traced further.
-- Top `lvs` and `levels`: the top's layout holds the partition from before
-  its ECO, and sign-off looks inside a hardened block only through that
-  block's passing run on the same GDS. The top is rebuilt on the ECO's views
-  and GDS at its next run.
-- Top `drc`: with the kit's extra rules R10's run had not ended after two
-  hours. The top now runs the main rules without the extra ones, as
-  sign-off's release does above 10,000 cells (`signoff/tbe.toml`), and on
-  R10's GDS they found no marker in 55 minutes (R11); the top's next GDS has
-  not been checked.
-- Utilisation: 52.6% of the core against 47%. The outline was sized from
-  the synthesised cells, and scan, reset trees, the clock tree and repair
-  added 44% to them.
+- Top `record`: `runs/signoff.csv` has no row for the top; it is to be
+  recorded from the first full run on the ECO's database.
+- Utilisation: 52.2% of the core against 47% (R12). The outline was sized
+  from the synthesised cells, and scan, reset trees, the clock tree and
+  repair added 43% to them.
 - The strict antenna check fails on the partition's GDS: two SRAM address
   nets reach a Metal4 ratio of 248 against 200, counting the macro's own
   lower metal, which the router's abstract does not see. On the top's GDS it
@@ -116,7 +110,8 @@ Open, each with its row in `signoff/pending`:
   pins crowded the corridor west of the partition and left global route
   with overflow), and its abstract had no antenna values. The abstract now
   carries the gate and diffusion area behind each pin, so that the top's
-  antenna repair sees them (R11); no top GDS has been built with it yet.
+  antenna repair sees them (R11). R12's top GDS is the first built with
+  it; the strict check has not been run on it.
 - Throughput: 73.70% against 90%. At width 6 the workload is bound by results
   that arrive a fixed 14 bands after issue (R05).
 - Wide-band throughput is 32.28%: ended entries are read again until a
@@ -157,20 +152,10 @@ Open, each with its row in `signoff/pending`:
   run's first scan count to its 8,000th, with `live_count` up to 400 and
   `count_survive` set) shows no difference in any output or in those five
   registers.
-- The top's post-route ECO has been run only as a trial on R10's routed top
-  (R11), where it left the sort unit's hold at -0.882 ns: hold repair cannot
-  delay those paths without breaking their setup, since the unit's registers
-  are clocked up to 0.94 ns apart.
-- The top's global route on the fenced placement needed far longer than
-  R10's and took the non-default rule off clock nets (R11). Moving the APB
-  port buffers back to their pins took most of the new overflow away; the
-  fourth placement's global route had taken the rule off seven APB clock
-  nets and had not ended when R11 was written up.
-- CI takes 29 to 37 minutes, above the 20 minutes aimed at.
-- `make signoff` has not yet been run as one command from a clean checkout.
-  R10 ran its parts in turn from an empty build folder: `make final`, the
-  partition's ECO (now part of `make final`, with the top's), both sign-off
-  runs and each own script.
+- CI takes 29 to 45 minutes, above the 20 minutes aimed at.
+- `make signoff` has not yet run to its end. In R12 it rebuilt the top
+  through its post-route ECO, which was still routing when R12 was written
+  up; the partition was not rebuilt, its stamps being unchanged.
 
 ## Building and testing
 
@@ -188,9 +173,9 @@ It runs the model's unit tests, the bench, coverage and mutants through
 `signoff`, the self-tests of the floorplan check, the own scripts and the
 hand-off checks, the latency measurement, both levels through placement with
 their checks, `signoff run --early` on both levels, and the floorplan check.
-On a clean clone at 9a5eff8, with other runs on the machine, it passed in
-29 minutes (the bench with coverage and mutants 420 s, the top's placement
-924 s, the partition's 166 s, the early sign-off runs 131 s).
+On a clean clone at cbc9111, with the top's post-route ECO running on the
+machine, it passed in 45 minutes (the bench with coverage and mutants 642
+s, the top's placement 1,432 s, the partition's 303 s).
 
 | Target | Result |
 |---|---|
@@ -198,7 +183,7 @@ On a clean clone at 9a5eff8, with other runs on the machine, it passed in
 | `make place` | both levels through detailed placement, with checks |
 | `make cts`, `make route` | clock tree with timing repair, global route |
 | `make final` | detailed routing, fill, final report and GDS of both levels, and each level's post-route ECO (`make eco-split`, `make eco-top`) on sign-off's extraction of its base database; sign-off, the own checks, the partition's views and the hand-off take the ECO's databases |
-| `make signoff` | `make final`, then `signoff` at both levels and the own scripts |
+| `make signoff` | `make final`, then sign-off's extraction of both levels, the partition's sign-off, and the top's sign-off beside the own scripts, logs in `build/signoff/logs/` |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, UPF and scan order in `build/handoff/` |
 | `make check-scripts` | the own scripts: latency, utilisation, clocks, flat timing, scan flush, power-down, IR taps against the floorplan, strict antenna check of the top's GDS |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
