@@ -282,6 +282,16 @@ timing. Area is the cell area without macros.
      - not run
      -
 
+   * - R13
+     - both
+     - make signoff from an empty folder, stopped in the top's post-route ECO
+     -
+     -
+     -
+     - 0
+     - 0 (base)
+     -
+
 Records:
 
 .. toctree::
@@ -298,3 +308,4 @@ Records:
    r10-clean-rebuild
    r11-top-clocks-ports-eco
    r12-top-rebuild-signoff
+   r13-clean-rebuild-timing

@@ -25,7 +25,7 @@ antenna violation, and its sign-off before the post-route ECO passes
 `crossings`, `gatesim` and `power`, but misses timing, electrical rules,
 clocks and IR drop. Its post-route ECO had repaired the timing and was
 routing when R12 was written up, so no sign-off run has been made on it,
-and `make signoff` has not yet run to its end. The throughput goal is not
+and `make signoff` has not yet run to its end: from an empty build folder it needs about six and a half hours at 12 threads, and R13's run of it (commit eb2e7f8) was stopped in the top's post-route ECO after repeating R12's figures stage by stage; its partition sign-off again ended SIGNOFF PASS with the recorded figures. The throughput goal is not
 met. Top figures come from R12's run on the base database, partition
 figures from R11. Bench, coverage and mutant figures come from the CI dry
 run at 4c870cc.
