@@ -45,8 +45,11 @@ CENTRE_BAND = 680.0
 
 # East column: the elastic buffer's banks stand one above the other in the
 # north part, each pair facing its own channel, and tbe_split takes the
-# south part. Non-pin edges of two banks are this far apart.
-BANK_GAP = 30.0
+# south part. Edges without pins abut: the flow lifts every blockage for
+# fenced global placement (flow/fences.tcl), and with the banks 30 um apart
+# the placer put packer cells in the gap between their keep-outs, which the
+# legaliser then moved to both sides of two banks (record R14).
+BANK_GAP = 0.0
 
 # The partition's VSS straps must continue the top's, so it sits on the
 # strap pitch of flow/pdn.tcl.
@@ -188,21 +191,15 @@ def eb_rows(height, split_height):
     ]
 
 
-def bank_gaps():
-    """Boxes in core coordinates between the elastic buffer's banks, and
-    between the lower bank and tbe_split, where only edges without pins
-    face each other. Beyond the macros' keep-outs each leaves a slot of
-    10 um that the placer filled with the packer's registers, whose nets
-    then overflowed the global route there (three rows, reached from the
-    west only)."""
-    height = core_size("tbe")[1]
-    split_height = macro_size("tbe_split")[1]
-    eb_width, eb_height = macro_size(SRAM_64)
-    x1, x2 = core_size("tbe")[0] - eb_width, core_size("tbe")[0]
-    rows = eb_rows(height, split_height)
-    bank0_hi = rows[0][1]["hi"]
-    bank1_lo, bank1_hi = rows[1][1]["lo"], rows[1][1]["hi"]
-    return [(x1, bank1_lo + eb_height, x2, bank0_hi), (x1, split_height, x2, bank1_hi)]
+def pocket():
+    """Box in core coordinates east of tbe_split and below the lowest bank,
+    closed on every side: the partition's strap pitch keeps the partition
+    42 um short of the east edge (slots_tbe)."""
+    width = core_size("tbe")[0]
+    split_x = [x for master, _, x, _, _ in slots_tbe() if master == "tbe_split"][0]
+    split_width, split_height = macro_size("tbe_split")
+    lowest = eb_rows(core_size("tbe")[1], split_height)[1][1]["hi"]
+    return (split_x + split_width, 0.0, width, lowest)
 
 
 def east_channel():
@@ -351,11 +348,11 @@ def write_tcl(level, path):
         keep = " ".join(f"{value:g}" for value in halo(master, orientation))
         lines.append(f"place_slot {master} {{{pattern}}} {x + MARGIN_X:.3f} {y + MARGIN_Y:.3f} {orientation} {{{keep}}}")
     if level == "tbe":
-        lines += ["", "# no cells between macro edges without pins"]
-        for x1, y1, x2, y2 in bank_gaps():
-            box = " ".join(f"[ord::microns_to_dbu {value + margin:.3f}]"
-                           for value, margin in ((x1, MARGIN_X), (y1, MARGIN_Y), (x2, MARGIN_X), (y2, MARGIN_Y)))
-            lines.append(f"odb::dbBlockage_create [ord::get_db_block] {box}")
+        lines += ["", "# no cells in the pocket that macros close on every side"]
+        x1, y1, x2, y2 = pocket()
+        box = " ".join(f"[ord::microns_to_dbu {value + margin:.3f}]"
+                       for value, margin in ((x1, MARGIN_X), (y1, MARGIN_Y), (x2, MARGIN_X), (y2, MARGIN_Y)))
+        lines.append(f"odb::dbBlockage_create [ord::get_db_block] {box}")
     lines += [
         "",
         "# Every macro is placed above. The flow's macro placer would still reject the",

@@ -73,7 +73,8 @@ class Macro:
         self.orientation = orientation
         width, height = size
         self.box = (x, y, x + width, y + height)
-        self.pin_edges = {orient_edge(edge, orientation) for edge in pin_edges}
+        self.pin_edges = {orient_edge(edge, orientation): orient_span(edge, span, orientation, size)
+                          for edge, span in pin_edges.items()}
 
 
 def orient_edge(edge, orientation):
@@ -88,8 +89,22 @@ def orient_edge(edge, orientation):
     return flips.get(orientation, {}).get(edge, edge)
 
 
+def orient_span(edge, span, orientation, size):
+    """Span of the pins along a placed macro's edge, from its left or bottom
+    end. Orientations other than R0 and MX (which the check rejects) give
+    the whole edge."""
+    width, height = size
+    low, high = span
+    if orientation in ("N", "R0"):
+        return span
+    if orientation in ("FS", "MX"):
+        return (height - high, height - low) if edge in ("left", "right") else span
+    return (0.0, width) if edge in ("bottom", "top") else (0.0, height)
+
+
 def read_lef_macros(paths):
-    """{master: ((width, height), {edges with signal pins})}"""
+    """{master: ((width, height), {edge with signal pins: (first, last)})},
+    the span of the pins along the edge from its left or bottom end"""
     macros = {}
     for path in paths:
         with open(path) as lef:
@@ -98,20 +113,24 @@ def read_lef_macros(paths):
             name, body = match.group(1), match.group(2)
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             width, height = float(size.group(1)), float(size.group(2))
-            edges = set()
+            edges = {}
+
+            def add(edge, low, high):
+                old = edges.get(edge, (low, high))
+                edges[edge] = (min(old[0], low), max(old[1], high))
             for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", body, re.M | re.S):
                 if re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
                     continue
                 for rect in re.finditer(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin.group(2)):
                     x1, y1, x2, y2 = map(float, rect.groups())
                     if y1 <= 0.01:
-                        edges.add("bottom")
+                        add("bottom", x1, x2)
                     if y2 >= height - 0.01:
-                        edges.add("top")
+                        add("top", x1, x2)
                     if x1 <= 0.01:
-                        edges.add("left")
+                        add("left", y1, y2)
                     if x2 >= width - 0.01:
-                        edges.add("right")
+                        add("right", y1, y2)
             macros[name] = ((width, height), edges)
     return macros
 
@@ -325,17 +344,18 @@ def check(level, def_path, config):
         near = [name for name, _, box in cells if overlap(box, grow(macro.box, HALO - 0.01))]
         if near:
             failures.append(f"{len(near)} cells within {HALO} um of macro {macro.name}, e.g. {near[0]}")
+        # the channel lies in front of the edge's pins: the partition's
+        # pins take the west part of its north edge only
         x1, y1, x2, y2 = macro.box
-        strips = {
-            "bottom": (x1, y1 - CHANNEL, x2, y1),
-            "top": (x1, y2, x2, y2 + CHANNEL),
-            "left": (x1 - CHANNEL, y1, x1, y2),
-            "right": (x2, y1, x2 + CHANNEL, y2),
-        }
         if not macro.pin_edges:
             failures.append(f"macro {macro.name}: no pin edge found in the LEF of {macro.master}")
-        for edge in sorted(macro.pin_edges):
-            strip = strips[edge]
+        for edge, (low, high) in sorted(macro.pin_edges.items()):
+            strip = {
+                "bottom": (x1 + low, y1 - CHANNEL, x1 + high, y1),
+                "top": (x1 + low, y2, x1 + high, y2 + CHANNEL),
+                "left": (x1 - CHANNEL, y1 + low, x1, y1 + high),
+                "right": (x2, y1 + low, x2 + CHANNEL, y1 + high),
+            }[edge]
             inside = (core[0] - 0.01 <= strip[0] and strip[2] <= core[2] + 0.01
                       and core[1] - 0.01 <= strip[1] and strip[3] <= core[3] + 0.01)
             blocked = [other.name for other in macros if other is not macro and overlap(strip, other.box)]
