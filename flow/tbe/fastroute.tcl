@@ -14,3 +14,21 @@ source [file join [file dirname [info script]] .. fastroute.tcl]
 # and -0.41 ns hold against -12.46 and -1.01 on the global routes' estimate.
 # The partition keeps TopMetal1 for its straps and is not crossed.
 set_routing_layers -clock Metal4-TopMetal1
+
+# The detailed router takes one layer range for every net, the block's
+# signal range, and stops on a clock guide on TopMetal1 (DRT-0155). So each
+# detailed route of the top runs with the block's top layer raised to
+# TopMetal1 and put back after it: the route stage sources this file before
+# it (PRE_DETAIL_ROUTE_TCL) and the post-route ECO at its start. The router
+# follows the global routes, whose signal guides stay on Metal2 to Metal5.
+if {[info commands ::tbe_detailed_route] eq ""} {
+    rename ::detailed_route ::tbe_detailed_route
+    proc ::detailed_route {args} {
+        set block [ord::get_db_block]
+        set signal_top [$block getMaxRoutingLayer]
+        $block setMaxRoutingLayer [[[ord::get_db_tech] findLayer TopMetal1] getRoutingLevel]
+        set failed [catch {::tbe_detailed_route {*}$args} result options]
+        $block setMaxRoutingLayer $signal_top
+        return -options $options $result
+    }
+}
