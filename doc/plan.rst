@@ -541,7 +541,10 @@ never resets a domain.
 
 The clock tree of ``clk_core`` has a buffer at most every 600 um and at most
 eight loads on a net. Clock gates are placed at their loads before the tree is
-built, and clock wires use Metal4 and Metal5. The partition's gate is joined
+built, and clock wires use Metal4 and Metal5, and at the top also TopMetal1
+between the power straps: held to Metal4 and Metal5, the upper nets of the
+top's tree were routed round the congested centre band at up to 3.5 times
+their length (record R14). The partition's gate is joined
 after the tree at the point whose latency, added to the partition's own
 insertion delay from its timing view, levels the partition's registers with
 the top's.
@@ -601,10 +604,11 @@ columns along the data flow, with pin corridors of 55 and 40 um between them.
      - ``tbe_split`` at the south edge, its ``xs_`` and ``vd_`` pins on the
        west part of its north edge, the corner nearest the centre band, which
        faces the sort unit and the packer; the elastic buffer above it, flush with the east edge, in two
-       banks that each face their own channel, with placement blockages in
-       the 30 um gaps between edges without pins (bank to bank, and the
-       lower bank to the partition); the packer west of the banks;
-       ``m_axis_`` pins in the lower bank's channel
+       banks that each face their own channel and abut at their edges
+       without pins (bank to bank, and the lower bank on the partition),
+       with a placement blockage over the 42 um pocket that this closes east
+       of the partition; the packer west of the banks; ``m_axis_`` pins in
+       the lower bank's channel
 
 The partition sits beside the sort unit rather than in the centre band.
 There it would take the band's east part from the sort unit, which then
@@ -619,8 +623,9 @@ up). APB and power pins are on the west edge between the ``s_axis_`` pins
 and the northern FIFO macro, 220 to 470 um below the die's top edge. In the
 north end of the west corridor, where they were first placed, the register
 file and its port nets overflowed the global route. Clock, reset and scan
-pins are on the south edge. Signals use Metal1 to Metal5; the grid uses Metal5 and
-TopMetal1, and TopMetal2 belongs to the chip.
+pins are on the south edge. Signals use Metal1 to Metal5 and the top's clock
+tree also TopMetal1; the grid uses Metal5 and TopMetal1, and TopMetal2
+belongs to the chip.
 
 Placement
 ---------

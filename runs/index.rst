@@ -319,6 +319,24 @@ timing. Area is the cell area without macros.
      - 0
      - 0
      - 1.903
+   * - R15
+     - ``tbe``
+     - global route, banks abutting, clock on TopMetal1
+     - -0.60
+     - -18.4
+     - -0.44
+     - 0
+     - not run
+     -
+   * - R15
+     - ``tbe``
+     - final stage, banks abutting, clock on TopMetal1
+     - -0.818
+     - -6.9
+     - -0.600
+     - 0
+     - 0
+     - 1.904
 
 Records:
 
@@ -338,3 +356,4 @@ Records:
    r12-top-rebuild-signoff
    r13-clean-rebuild-timing
    r14-partition-pins-one-route-eco
+   r15-banks-abut-clock-topmetal1
