@@ -18,17 +18,17 @@ reference model and fits sign-off's size bar. The partition `tbe_split` is
 signed off on the flow of commit 14b250a: with its record pins moved to the
 north edge, its post-route ECO database ends SIGNOFF PASS with 27 checks
 and, run again against the renewed record, 28 (R14). The top has no
-sign-off pass and no record row. Its sign-off figures below come from R12
-(flow of commit cbc9111, database before the post-route ECO). In R14 the
-top was rebuilt with the flow of commit 8593dff: global route without
-overflow, detailed route clean in 23.5 minutes (R12: 62); on the flow's own
-extraction its sort unit's worst path improved from -7.5 to -2.8 ns, but
-the new placement blockages between the elastic buffer's banks displaced
-packer cells across two macros and gave -13.0 ns on a packer-to-APB path
-(R14). The post-route ECO now routes the whole top once instead of twice.
-`make signoff` has not yet run to its end in one session (pending row
-`make_signoff_time`). The throughput goal is not met. Bench, coverage and
-mutant figures come from the CI dry run at 4c870cc.
+sign-off pass and no record row; its sign-off figures below come from R12
+(flow of commit cbc9111, database before the post-route ECO). In R15 the
+top was rebuilt with the flow of commit 649a373: the elastic buffer's banks
+abut, and the clock tree may use TopMetal1, after its upper nets had been
+routed round the congested centre band at up to 3.5 times their length. At
+its final stage, on the flow's own extraction, setup is -0.818 ns and hold
+-0.600 ns at the slow corner (R14: -13.046 and -1.779) and the register
+clock spread 0.854 ns (R14: 2.409). `make signoff` has not yet run to its
+end in one session (pending row `make_signoff_time`). The throughput goal
+is not met. Bench, coverage and mutant figures come from the CI dry run at
+4c870cc.
 
 ## Targets and results
 
@@ -72,22 +72,12 @@ self-tests, and the hand-off and sign-off targets.
 Open, each with its row in `signoff/pending`:
 
 - Top timing: before its post-route ECO, setup -8.806 ns and hold -0.843
-  ns at the slow corner at sign-off (R12). The sort unit still lies in two
-  parts, in the centre band and below the southern AET row, and its worst
-  paths and its gated clock nets cross that macro row, each crossing a net
-  of 1.5 to 2.5 mm routed round it. The post-route ECO took setup to -0.672
-  ns and hold to -0.446 ns by its own timing before its routing; sign-off
-  has not run on its result. A fence that held the unit in the centre band
-  stopped the timing-driven placement (RSZ-2008) and, placed without timing,
-  moved the congestion to the unit's output nets (R12). With the
-  partition's record pins on its north edge (R14) the sort unit's worst
-  path at the final stage improved from -7.5 to -2.8 ns on the flow's
-  extraction, though part of the unit still lies south of the row; the
-  blockages between the elastic buffer's banks made the legaliser split a
-  group of packer cells across two banks (-13.0 ns), and the ECO's hold
-  repair had 1,874 endpoints, mostly at SRAM inputs, and had not ended when
-  the session ended. A placement step that global placement sees (a packer
-  fence, or banks without a gap) is next.
+  ns at the slow corner at sign-off (R12). The rebuild of R15 (banks
+  abutting, clock tree on TopMetal1) gives setup -0.818 ns and hold -0.600
+  ns at its final stage on the flow's extraction, and its post-route ECO
+  reached setup -0.083 ns (21 endpoints left) and hold +0.007 ns by its own
+  timing before its routing. The sort unit still lies in two parts, in the
+  centre band and below the southern AET row (not traced).
 - Top `electrical`: 1,521 pins over the slew limit (up to 8.9 ns), 488 over
   the capacitance limit (up to 760 fF), 7 over the fanout limit, before the
   ECO, whose design repair inserted 400 buffers (R12).
