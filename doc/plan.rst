@@ -541,10 +541,11 @@ never resets a domain.
 
 The clock tree of ``clk_core`` has a buffer at most every 600 um and at most
 eight loads on a net. Clock gates are placed at their loads before the tree is
-built, and clock wires use Metal4 and Metal5, and at the top also TopMetal1
-between the power straps: held to Metal4 and Metal5, the upper nets of the
-top's tree were routed round the congested centre band at up to 3.5 times
-their length (record R14). The partition's gate is joined
+built, and clock wires use Metal4 and Metal5. At the top, the upper nets of
+the tree were routed round the congested centre band at up to 3.5 times
+their length (record R14), which set the clock spread; TopMetal1 would
+remove the detours (record R15), but signals and clocks stay on Metal1 to
+Metal5, so the fix has to come from those layers. The partition's gate is joined
 after the tree at the point whose latency, added to the partition's own
 insertion delay from its timing view, levels the partition's registers with
 the top's.
@@ -623,9 +624,8 @@ up). APB and power pins are on the west edge between the ``s_axis_`` pins
 and the northern FIFO macro, 220 to 470 um below the die's top edge. In the
 north end of the west corridor, where they were first placed, the register
 file and its port nets overflowed the global route. Clock, reset and scan
-pins are on the south edge. Signals use Metal1 to Metal5 and the top's clock
-tree also TopMetal1; the grid uses Metal5 and TopMetal1, and TopMetal2
-belongs to the chip.
+pins are on the south edge. Signals and clocks use Metal1 to Metal5; the grid uses Metal5 and
+TopMetal1, and TopMetal2 belongs to the chip.
 
 Placement
 ---------

@@ -337,6 +337,24 @@ timing. Area is the cell area without macros.
      - 0
      - 0
      - 1.904
+   * - R15
+     - ``tbe``
+     - sign-off before the post-route ECO, clock on TopMetal1 (``routing`` fails; withdrawn)
+     - -1.375
+     - -56.68
+     - -0.340
+     - 0
+     - 0
+     - 1.904
+   * - R15
+     - ``tbe``
+     - global route estimate, banks abutting, clock on Metal4 and Metal5
+     - -2.47
+     -
+     - -0.35
+     - 0
+     - not run
+     -
 
 Records:
 

@@ -75,9 +75,10 @@ routes' estimate:
      - -0.41
      - 8.94 m
 
-So since commit 32593e0 the top's clock nets may use TopMetal1
-(``flow/tbe/fastroute.tcl``); the partition keeps its own settings, and its
-TopMetal1 obstruction keeps the top's tree off it.
+So commit 32593e0 let the top's clock nets use TopMetal1
+(``flow/tbe/fastroute.tcl``). The specification puts signals and clocks on
+Metal1 to Metal5, and sign-off's ``routing`` check holds the top to Metal5;
+the change was withdrawn once that check failed (below).
 
 Detailed route stopped, then TopMetal1 opened to it
 ---------------------------------------------------
@@ -205,3 +206,168 @@ By its own timing on sign-off's extraction of the base:
 Against R14's ECO (1,874 hold endpoints, still running after 20 minutes),
 hold repair took 97 s. With 4.3% of the nets changed, the ECO routes the
 whole top again.
+
+Its detailed route over every net did not converge:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 30381.
+   [INFO DRT-0199]   Number of violations = 8818.
+   [INFO DRT-0199]   Number of violations = 7629.
+   [INFO DRT-0199]   Number of violations = 2650.
+   ...
+   [INFO DRT-0199]   Number of violations = 2330.
+   Viol/Layer      Metal2 Metal3 Metal4   Via4 Metal5 To..a1 To..l1
+   Cut Spacing          0      0      0     70      0      0      0
+   Metal Spacing        7      0    256      0    150      0    521
+   Short                3      1    942      0     84     11    285
+
+After nine iterations it still had 2,330 violations, about 950 of them
+Metal4 shorts and 806 on TopMetal1, falling by 20 to 30 an iteration at
+about 6 minutes each, and it was stopped (the route stage of the same
+database had gone from 5,263 after its second pass to none). Its global
+route had 768 TopMetal1 guide regions against the route stage's 662, and its
+first pass left 205,194 um on TopMetal1 against 168,964. The router writes
+its markers only at its end, so where the shorts lie was not read. The ECO
+therefore has no database in this record.
+
+One trial was made outside the flow, on a copy of ``flow/eco.tcl`` at 6
+threads: with every net but the clock nets (3,777, marked CLOCK in the
+database) stripped, so that the clock tree kept its base routes. Its global
+route and antenna repair ran (107 diodes), but the detailed route stopped in
+its first pass with 136 pins without an access point (DRT-1231), for
+example ``u_loader/issue_divisor3[4]/SCD`` and
+``u_sched/u_tokens/store[0][74]/SCD``: the kept clock wires block pin access
+beside them. The change was not kept.
+
+Top sign-off on the base database
+---------------------------------
+
+With the ECO stopped, sign-off ran on the top's base database (flow of
+649a373, before the post-route ECO), as in R12: ``signoff run
+signoff/tbe.toml -D variant=base -j 6`` (3,060 s, in the checkout of its
+own, so ``lock`` is N/A), beside the own scripts and the trials above:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 213 s
+   PASS  equiv        6 of 6 items passed, 455 s
+   OPEN  electrical   0 of 28 items passed, 687 s
+           fail slew/func_on/slow_1p08V_125C: 335 pins over; worst u_sort/u_collect/place36240/A 4.39 ns (at most 2.507)
+           fail capacitance/func_on/slow_1p08V_125C: 80 pins over; worst u_aet/place36199/X 532.6 fF (at most 300)
+           fail fanout/func_on/slow_1p08V_125C: 4 pins over; worst u_aet/_11735_/Y 11 (at most 8)
+   OPEN  slack        49 of 60 items passed, 702 s
+           fail setup/func_on/slow_1p08V_125C: -1.3749 ns (at least 0), u_sort/in_rec_valid[0]$_DFF_PN0_/Q to u_sort/u_collect/group_rec[23]$_DFFE_PP_/D; 240 of 32652 endpoints miss, by 56.68 ns in all
+           fail hold/func_on/slow_1p08V_125C: -0.3404 ns (at least 0), s_axis_tdata[63] to u_loader/u_fifo/u_fifo_hi/u_macro/A_DIN[31]; 101 of 32607 endpoints miss
+           fail hold/func_on/typ_1p20V_25C: -0.30903 ns (at least 0), u_wind/wd_tz[54]$_DFF_P_/Q to u_pack/u_eb_bank0_lo/g_256x64.u_macro/A_DIN[54]; 231 of 32607 endpoints miss
+           fail hold/func_on/fast_1p32V_m40C: -0.27024 ns (at least 0), u_wind/wd_tz[54]$_DFF_P_/Q to u_pack/u_eb_bank0_lo/g_256x64.u_macro/A_DIN[54]; 422 of 32607 endpoints miss
+   PASS  power        4 of 4 items passed, 1403 s
+   FAIL  routing      5 of 6 items passed, 1441 s
+           fail top_layer: 573 nets above Metal5: aet_add_entry[1] on TopMetal1 at 1061.660 1459.920 um, clk_core on TopMetal1 at 1859.660 176.820 um, clknet_0_u_aet/_10239__copy1 on TopMetal1 at 1453.820 741.720 um, clknet_0_u_sort/_2268__clone1 on TopMetal1 at 2463.860 561.540 um, clknet_0_u_sort/u_collect/_2521_ on TopMetal1 at 2436.500 460.740 um and 568 more
+   OPEN  clocks       21 of 24 items passed, 1518 s
+           fail slew/func_on/typ_1p20V_25C: 316.86 ps (at most 150), u_sort/u_collect/group_rec[237]$_DFFE_PP_/CLK; 7 of 15654 pins over
+   PASS  lvs          13 of 13 items passed, 2494 s
+   PASS  gatesim      24 of 24 items passed, 2609 s
+   PASS  drc          3 of 3 items passed, 2938 s
+   OPEN  rtl          4 of 6 items passed, 3026 s
+           fail registers: 2227 of 13354 registers' next states differ from the RTL: u_aet.macro_wdata[0][0], ...
+           fail macros: 6 of 3761 macro inputs differ from the RTL: u_loader.u_fifo.u_fifo_lo.u_macro/B_ADDR[0], u_loader.u_fifo.u_fifo_lo.u_macro/B_MEN, u_loader.u_fifo.u_fifo_lo.u_macro/B_REN, u_loader.u_fifo.u_fifo_hi.u_macro/B_ADDR[0], ...
+   PASS  mutants      2 of 2 items passed, 3042 s
+   OPEN  ir           1 of 3 items passed, 3060 s
+           fail drop/VSS: 2.7277 % (at most 1.2), 32.7 mV at split_clock_buffer (2478.48, 34.409)
+           fail drop/VDD: 2.5181 % (at most 1.2), 30.2 mV at split_clock_buffer (2478.48, 37.292)
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        0 of 1 items passed, 0 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL tbe (not signed off): 22 passed; failed: routing; open: rtl, ir, slack, clocks, electrical, goals, record; not applicable: lock, frozen, rebuilt, faults
+   figures: ... wire_length_um=6.885e+06 power_mw=196.95 period_ns=7.142 setup_slack_ns=-1.3749 ...
+
+Against R12's sign-off (also before the ECO): setup -8.806 to -1.375 ns
+and 1,581 to 240 failing endpoints at the slow corner; hold -0.843 to -0.340
+ns (slow) and -0.713 to -0.270 ns (fast); slew violations 1,521 to 335 and
+capacitance 488 to 80; LVS now passes (R12: one item failed). The
+``routing`` failure is the clock tree on TopMetal1 and, with it, signal
+nets that the detailed router put there once the block's top layer was
+raised (``aet_add_entry[1]`` among them). The ``rtl`` check names 2,227
+registers (R12: 909) and now six SRAM inputs of the input FIFO's read port;
+not traced in this session. No record row was written: the database breaks
+the layer rule and is not the ECO's.
+
+TopMetal1 withdrawn
+-------------------
+
+The specification's layers (Metal1 to Metal5 for signals and clocks,
+TopMetal1 for the grid, TopMetal2 for the chip) hold, so the TopMetal1
+clock routing and the detailed-route hook were taken out again
+(``flow/tbe/fastroute.tcl`` removed); the flow is R14's with the banks
+abutting. Global routes of R15's clock-tree database with the clock on the
+allowed layers (``4_cts.odb`` of 649a373, placed and clocked with the
+TopMetal1 setting already in its floorplan; whether that setting reached
+placement or the tree was not checked; 3 threads each, on the global
+routes' estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock layers
+     - Register clock arrival, slow (min, 5%, median, 95%, max, ns)
+     - Setup WNS
+     - Hold WNS
+   * - Metal4, Metal5 (the flow's)
+     - 1.40, 2.57, 2.69, 3.00, 3.45
+     - -2.47
+     - -0.35
+   * - Metal3 to Metal5
+     - 1.44, 2.66, 2.81, 3.18, 3.93
+     - -2.03
+     - -0.56
+   * - Metal2 to Metal5
+     - 1.48, 2.71, 2.87, 3.32, 3.87
+     - -0.82
+     - -0.42
+   * - Metal4 to TopMetal1 (withdrawn)
+     - 1.25, 2.37, 2.49, 2.75, 3.09
+     - -0.60
+     - -0.44
+
+On R14's database the flow's layers gave -12.46 ns and a 95th percentile
+of 3.18 ns; with R15's placement (banks abutting) the same layers give
+-2.47 ns. Routing the tree within Metal5 without its detours
+(clock nets routed ahead of the signals, a lower density in the centre
+band, or the tree's upper levels moved out of it) is the next step; none
+of these has been tried.
+
+Own scripts on R15's base
+-------------------------
+
+On the top's base database (649a373, before its ECO) and the partition's
+ECO database, each with sign-off's extraction (``make check-scripts
+TOP_CHECK_VARIANT=base SIGNOFF_SPEF=build/signoff/r15base/{level}
+GDS=.../base/6_final.gds``, the folder linking
+``build/signoff/tbe-base/parasitics`` and
+``build/signoff/tbe_split-final/parasitics``, the latter a parasitics-only
+run on the partition's ECO database):
+
+.. code-block:: text
+
+   LATENCY worst 26 cycles band 34 tile all_angle_or y 7568-7712 limit 30 PASS
+   UTILIZATION core 52.2 pct limit 47.0 FAIL
+   CLOCKS slow clk_core tbe insertion 2.188 to 3.426 ns flops 15564 srams 16 (spef)
+   CLOCKS slow clk_core skew setup worst 0.615 ns launch u_sort/u_collect/group_rec[264] capture u_sort/held_payload[47] limit 0.500 FAIL
+   CLOCKS slow clk_core skew hold worst 0.793 ns launch u_sort/in_rec[150] capture u_sort/u_collect/group_rec[257] limit 0.500 FAIL
+   CLOCKS fast clk_core skew setup worst 0.421 ns ... limit 0.500 PASS
+   CLOCKS fast clk_core skew hold worst 0.510 ns ... limit 0.500 FAIL
+   CLOCKS slow clk_apb skew setup worst 0.054 ns ... PASS
+   FLAT func_on slow setup wns -1.574 ns tns -120.129 ns FAIL
+   FLAT func_on slow hold wns -0.455 ns tns -20.030 ns FAIL
+   FLAT func_on fast setup wns 2.296 ns tns 0.000 ns PASS
+   FLAT func_on fast hold wns -0.300 ns tns -58.162 ns FAIL
+   FLAT scan_shift slow hold wns -0.455 ns tns -20.019 ns FAIL
+   FLAT func_on slow unannotated drivers 1416
+   SCAN chain 0 length 2594 flush mismatches 0 unknown 0 first at bit -1 PASS
+   (chains 1 to 7 alike: 2594, 2594, 2594, 2594, 2590, 90 and 2581 flops)
+   POWER watched 15654 always-on register outputs, 8 partition outputs forced unknown
+   POWER unknowns 0 cycles 3939 PASS
+   TAPS PASS
+
+These figures are of the database with the clock on TopMetal1.

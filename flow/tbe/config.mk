@@ -16,11 +16,6 @@ export SYNTH_BLACKBOXES = tbe_split
 include $(PROJECT_DIR)/flow/tbe/repair.mk
 include $(PROJECT_DIR)/flow/common.mk
 
-# clock nets also on TopMetal1 (flow/tbe/fastroute.tcl), which also opens
-# that layer to the detailed router
-export FASTROUTE_TCL = $(PROJECT_DIR)/flow/tbe/fastroute.tcl
-export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/tbe/fastroute.tcl
-
 # Fences of flow/floorplan.py hold the scheduler together and each SRAM's
 # read registers at its pins during global placement only.
 export TBE_FENCES = $(WORK_HOME)/fences.tcl

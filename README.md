@@ -10,7 +10,7 @@ IHP SG13G2 at 140 MHz, with 16 SRAM macros and an intersection splitter
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![tbe routed, before its post-route ECO, cells coloured by unit](runs/img/r12_tbe_final.png)
+![tbe routed in R15 (clock tree on TopMetal1, since withdrawn), before its post-route ECO, cells coloured by unit](runs/img/r15_tbe_final.png)
 
 **Status: not signed off.** The RTL is frozen at commit 8011663 with
 `SORT_WIDTH` 6; it passes its bench, coverage and mutant bars against the
@@ -18,38 +18,43 @@ reference model and fits sign-off's size bar. The partition `tbe_split` is
 signed off on the flow of commit 14b250a: with its record pins moved to the
 north edge, its post-route ECO database ends SIGNOFF PASS with 27 checks
 and, run again against the renewed record, 28 (R14). The top has no
-sign-off pass and no record row; its sign-off figures below come from R12
-(flow of commit cbc9111, database before the post-route ECO). In R15 the
-top was rebuilt with the flow of commit 649a373: the elastic buffer's banks
-abut, and the clock tree may use TopMetal1, after its upper nets had been
-routed round the congested centre band at up to 3.5 times their length. At
-its final stage, on the flow's own extraction, setup is -0.818 ns and hold
--0.600 ns at the slow corner (R14: -13.046 and -1.779) and the register
-clock spread 0.854 ns (R14: 2.409). `make signoff` has not yet run to its
-end in one session (pending row `make_signoff_time`). The throughput goal
-is not met. Bench, coverage and mutant figures come from the CI dry run at
+sign-off pass and no record row. In R15 the elastic buffer's banks were
+made to abut, and the top was rebuilt with its clock tree also on
+TopMetal1, since its upper nets had been routed round the congested centre
+band at up to 3.5 times their length. Sign-off on that build's database
+before its post-route ECO (flow of 649a373) gave setup -1.375 ns and hold
+-0.340 ns at the slow corner (R12: -8.806 and -0.843), with LVS, DRC,
+gate-level simulation and levels passing, but failed `routing`: 573 nets
+above Metal5, which the specification's layers forbid. The TopMetal1 clock
+routing is therefore withdrawn; the flow is now
+R14's with the banks abutting, which is not yet built through routing (its
+global-route estimate on R15's placement: setup -2.47 ns, hold -0.35 ns).
+The post-route ECO's detailed route over every net stalled at 2,330
+violations and was stopped. `make signoff` has not yet run to its end in
+one session (pending row `make_signoff_time`). The throughput goal is not
+met. Bench, coverage and mutant figures come from the CI dry run at
 4c870cc.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, `tbe`, sign-off | met | -8.806 ns slow (1,581 endpoints), -2.389 typical, fast met; before the post-route ECO | R12 |
-| Hold, `tbe`, sign-off | met | -0.843 ns slow, -0.764 typical, -0.713 fast; before the post-route ECO | R12 |
-| Setup and hold, `tbe`, after the post-route ECO | met | setup -0.672 ns after repair and hold -0.446 ns, by the ECO's own timing on sign-off's extraction, before its routing; sign-off not run on it | R12 |
-| Setup and hold, flat across both levels | met | setup -9.015 ns slow, +1.169 fast; hold -0.915 ns slow, -0.744 fast; top before its post-route ECO | `make check-flat-timing`, R12 |
-| Clock skew between related registers | at most 0.5 ns | 1.772 ns slow, 1.134 fast (sort unit); top before its post-route ECO | `make check-clocks`, R12 |
+| Setup, `tbe`, sign-off | met | -1.375 ns slow (240 endpoints), typical and fast met; before the post-route ECO, clock on TopMetal1 (withdrawn); R12: -8.806 | R15 |
+| Hold, `tbe`, sign-off | met | -0.340 ns slow, -0.309 typical, -0.270 fast; before the post-route ECO, clock on TopMetal1 (withdrawn); R12: -0.843 slow | R15 |
+| Setup and hold, `tbe`, after the post-route ECO | met | by the ECO's own timing before its routing: setup -0.083 ns (21 endpoints), hold +0.007 ns; its detailed route stalled and was stopped, so there is no ECO database | R15 |
+| Setup and hold, flat across both levels | met | setup -1.574 ns slow, +2.296 fast; hold -0.455 ns slow, -0.300 fast; top before its post-route ECO, clock on TopMetal1 | `make check-flat-timing`, R15 |
+| Clock skew between related registers | at most 0.5 ns | 0.615 ns setup and 0.793 hold (slow), 0.421 and 0.510 (fast), sort unit; top before its post-route ECO, clock on TopMetal1 (R14 with the clock on Metal4 and Metal5: 2.222 slow) | `make check-clocks`, R15 |
 | Setup, `tbe_split`, sign-off | met | +0.012 ns slow (record pin `xs_slope[23]` to `u_pairs`), +1.949 typical, +2.981 fast; +0.345 slow before its record pins moved to the north edge | R14 |
 | Hold, `tbe_split`, sign-off | met | +0.134 ns slow, +0.082 typical, +0.021 fast | R14 |
 | Sign-off, `tbe_split` | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, record renewed (`lock` N/A in that checkout; passes in the project's own) | R14 |
-| Sign-off, `tbe` | SIGNOFF PASS | not reached: SIGNOFF FAIL before the post-route ECO, 22 checks passed, `drc`, `lvs` and `levels` among them; open `slack`, `electrical`, `clocks`, `ir`, `rtl`, `goals`, and no `record` row yet | R12 |
+| Sign-off, `tbe` | SIGNOFF PASS | not reached: SIGNOFF FAIL before the post-route ECO, 22 checks passed, `lvs`, `drc`, `gatesim` and `levels` among them; failed `routing` (clock on TopMetal1, withdrawn); open `slack`, `electrical`, `clocks`, `ir`, `rtl`, `goals`, and no `record` row yet | R15 |
 | Peak-workload throughput | at least 90% | 73.70% | bench `workload`, R05 |
 | Wide-band throughput | | 32.28% | bench `wide`, R05 |
-| Latency, band within sorter width | at most 30 cycles | 26 cycles | `make check-latency`, R12 |
+| Latency, band within sorter width | at most 30 cycles | 26 cycles | `make check-latency`, R15 |
 | Cells, `tbe` | about 25,000 (bar 75,000) | 78,931 at synthesis, 107,396 placed; size check passes | R10 |
 | Cells, `tbe_split` | about 6,000 (bar 18,000) | 15,205 at synthesis, 20,539 placed; size check passes | R10 |
 | Utilisation, `tbe` | 47%, outline 2:1 | core 3696.96 x 1848.42 um, derived for 47.09% from the frozen netlist's synthesis; 52.2% of it once placed and routed, with scan, trees and repair | `doc/plan.rst`, `make check-utilization`, R12 |
-| Static IR drop | 1.2% at `tbe`, 0.4% at `tbe_split` | `tbe_split` 0.150% (VDD_SW), 0.181% (VSS) (R14); `tbe` 2.58% (VDD) and 2.78% (VSS) at five taps a rail (R12) | R12, R14 |
+| Static IR drop | 1.2% at `tbe`, 0.4% at `tbe_split` | `tbe_split` 0.150% (VDD_SW), 0.181% (VSS) (R14); `tbe` 2.52% (VDD) and 2.73% (VSS) at five taps a rail (R15) | R14, R15 |
 | Bench | every run passes | 12 of 12 | `signoff run --only bench` |
 | Coverage | 90% lines and branches | passes | `signoff run --only coverage` |
 | Mutants, `tbe` | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI dry run |
@@ -64,34 +69,43 @@ netlist, scan in eight chains with the flush passing on the final netlists,
 the power-down simulation on the final netlists, both levels routed to GDS
 from an empty build folder, the partition's sign-off (SIGNOFF PASS after its
 post-route ECO), the top's structure, crossings, equivalence, gate-level
-simulation, routing, antenna, power, placement, grid and constraint checks,
-the top's DRC with the kit's main rules, LVS and levels on R12's layout,
+simulation, antenna, power, placement, grid and constraint checks, the
+top's DRC with the kit's main rules, LVS and levels on R15's layout, its
+`routing` check on R12's (R15's failed on its TopMetal1 clock, withdrawn),
 the size bar, the latency bound, the own sign-off scripts with their
 self-tests, and the hand-off and sign-off targets.
 
 Open, each with its row in `signoff/pending`:
 
-- Top timing: before its post-route ECO, setup -8.806 ns and hold -0.843
-  ns at the slow corner at sign-off (R12). The rebuild of R15 (banks
-  abutting, clock tree on TopMetal1) gives setup -0.818 ns and hold -0.600
-  ns at its final stage on the flow's extraction, and its post-route ECO
-  reached setup -0.083 ns (21 endpoints left) and hold +0.007 ns by its own
-  timing before its routing. The sort unit still lies in two parts, in the
+- Top timing: sign-off before the post-route ECO gave setup -1.375 ns and
+  hold -0.340 ns at the slow corner on R15's build, whose clock tree ran on
+  TopMetal1 (withdrawn: the specification keeps signals and clocks on
+  Metal1 to Metal5, and sign-off's `routing` check failed with 573 nets
+  above Metal5). With the tree on Metal4 and Metal5 its upper nets were
+  routed round the congested centre band at up to 3.5 times their length
+  (R14); on R15's placement the global-route estimate with those layers is
+  setup -2.47 ns and hold -0.35 ns. A tree routed within Metal5 without the
+  detours is the next step. The post-route ECO's detailed route over every
+  net stalled at 2,330 violations (about 950 Metal4 shorts and 806 on
+  TopMetal1) and was stopped; keeping the clock routes instead left 136
+  pins without access. The sort unit still lies in two parts, in the
   centre band and below the southern AET row (not traced).
-- Top `electrical`: 1,521 pins over the slew limit (up to 8.9 ns), 488 over
-  the capacitance limit (up to 760 fF), 7 over the fanout limit, before the
-  ECO, whose design repair inserted 400 buffers (R12).
-- Top `clocks`: port skew 0.558 ns against 0.5 and 856 ps of clock slew on
-  7 sort unit pins at the typical corner; `make check-clocks` gives 1.772
-  ns of skew between related registers of the sort unit against 0.5 (R12).
-- Top `ir`: 2.58% on VDD and 2.78% on VSS against 1.2%, with each rail fed
-  at five taps (R12). OpenROAD's own analysis puts Metal5 straps across the
+- Top `electrical`: 335 pins over the slew limit (up to 4.39 ns), 80 over
+  the capacitance limit (up to 533 fF) and 4 over the fanout limit, before
+  the ECO (R15).
+- Top `clocks`: 317 ps of clock slew against 150 on 7 sort unit pins at
+  the typical corner (R15); `make check-clocks` gives 0.615 ns of setup
+  skew and 0.793 ns of hold skew between related registers of the sort
+  unit against 0.5 (R15, clock on TopMetal1; R14 on Metal4 and Metal5:
+  2.222 ns).
+- Top `ir`: 2.52% on VDD and 2.73% on VSS against 1.2%, with each rail fed
+  at five taps (R15). OpenROAD's own analysis puts Metal5 straps across the
   core with 8 um TopMetal1 straps at about 1.04% (doc/plan.rst, Power grid);
   that grid is not built.
-- Top `rtl`: 909 registers in arrays of packed words are reported as
-  differing from the RTL under names that the RTL does not have, while
-  `equiv` against the synthesised netlist and the gate-level runs pass; not
-  traced further.
+- Top `rtl`: 2,227 registers in arrays of packed words are reported as
+  differing from the RTL under names that the RTL does not have, and six
+  read-port inputs of the input FIFO SRAMs (R15), while `equiv` against the
+  synthesised netlist and the gate-level runs pass; not traced further.
 - Top `record`: `runs/signoff.csv` has no row for the top; it is to be
   recorded from the first full run on the ECO's database.
 - Utilisation: 52.2% of the core against 47% (R12). The outline was sized
@@ -153,7 +167,7 @@ Open, each with its row in `signoff/pending`:
 - CI takes 29 to 45 minutes, above the 20 minutes aimed at.
 - `make signoff` has not yet run to its end. In R13 it was stopped in the
   top's post-route ECO; in R14, with the ECO now routing once, in the
-  ECO's hold repair.
+  ECO's hold repair; in R15 in the ECO's detailed route, which stalled.
 
 ## Building and testing
 
