@@ -370,4 +370,15 @@ run on the partition's ECO database):
    POWER unknowns 0 cycles 3939 PASS
    TAPS PASS
 
+The strict antenna check of the top's base GDS (4 threads, 4,755 s) found
+28 markers (R10: 96): Metal2 8 (worst ratio 244.1), Metal3 4 (244.5) and
+Metal4 16 (290.2), against 200; ``ANTENNA FAIL``.
+
 These figures are of the database with the clock on TopMetal1.
+
+CI
+--
+
+Dry runs of ``.ci/run`` with an empty HOME in clean checkouts passed at
+43c88c9 and at b74e2a2 (top placement 1,380 s and 1,000 s, beside the
+top's runs).

@@ -123,7 +123,8 @@ Open, each with its row in `signoff/pending`:
   with overflow), and its abstract had no antenna values. The abstract now
   carries the gate and diffusion area behind each pin, so that the top's
   antenna repair sees them (R11). R12's top GDS is the first built with
-  it; the strict check has not been run on it.
+  it; the strict check has not been run on it. On R15's base GDS it finds
+  28 markers, the worst a Metal4 ratio of 290.
 - Throughput: 73.70% against 90%. At width 6 the workload is bound by results
   that arrive a fixed 14 bands after issue (R05).
 - Wide-band throughput is 32.28%: ended entries are read again until a
