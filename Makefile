@@ -186,8 +186,13 @@ $(TOP)/floorplan.done: $(TOP)/floorplan.hash
 	$(top_flow) clean_floorplan do-1_synth do-floorplan
 	touch $@
 
+# The top's global placement runs on GP_CORES threads whatever NUM_CORES
+# says, so that a rebuild repeats the placement that was judged (record R17).
+# It gains little from more threads, and its timing-driven buffering stopped
+# with RSZ-2008 in two of the five placements run since R16 (records R16, R17).
+GP_CORES := 4
 $(TOP)/global_place.done: $(TOP)/global_place.hash
-	$(top_flow) clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(top_flow) NUM_CORES=$(GP_CORES) clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 $(TOP)/place.done: $(TOP)/place.hash
@@ -261,27 +266,39 @@ ci:
 	cat $(BUILD)/ci_times.txt
 
 # Every level from its RTL to GDS, then sign-off at each level and the own
-# scripts. Sign-off's extraction of both levels comes first, for the scripts'
-# timing. The partition's sign-off runs next, since the top's lvs and levels
-# checks read its report; the top's sign-off and the scripts then run side
-# by side, each into its own log. Every step runs even when another failed,
-# and the target fails if any did.
+# scripts. Each level's sign-off starts with its extraction, which the
+# scripts also time. The partition's sign-off needs only the partition, so
+# under make -j2 it runs while the top is built; the top's sign-off waits for
+# it, since its lvs and levels checks read the partition's report, and then
+# runs beside the scripts, each into its own log. Every step runs even when
+# another failed: each writes its exit status, and the target fails if any
+# step did. SIGNOFF_ARGS reach both runs (--record renews runs/signoff.csv).
 SIGNOFF_LOGS := build/signoff/logs
+SIGNOFF_ARGS ?=
+SPLIT_SIGNOFF_CORES ?= 4
 # The scripts' make is called by name: make -n runs every recipe line that
 # names $(MAKE), and this one would start both sign-off runs.
 SCRIPTS_MAKE := make --no-print-directory
-signoff: final
+$(SIGNOFF_LOGS)/tbe_split.status: $(SPLIT)/final.checked $(SPLIT)/eco.done FORCE
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	for level in tbe_split tbe; do \
-	  signoff run signoff/$$level.toml -j $(NUM_CORES) --only parasitics --out build/signoff/$$level-final || status=1; \
-	done; \
-	signoff run signoff/tbe_split.toml -j $(NUM_CORES) --out build/signoff/tbe_split || status=1; \
-	signoff run signoff/tbe.toml -j 8 --out build/signoff/tbe > $(SIGNOFF_LOGS)/tbe.log 2>&1 & top=$$!; \
+	signoff run signoff/tbe_split.toml -j $(SPLIT_SIGNOFF_CORES) --only parasitics --out build/signoff/tbe_split-final \
+	    > $(SIGNOFF_LOGS)/tbe_split.log 2>&1 || status=1; \
+	signoff run signoff/tbe_split.toml -j $(SPLIT_SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/tbe_split \
+	    >> $(SIGNOFF_LOGS)/tbe_split.log 2>&1 || status=1; \
+	echo $$status > $@
+$(SIGNOFF_LOGS)/tbe.status: $(TOP)/final.checked $(TOP)/eco.done $(SIGNOFF_LOGS)/tbe_split.status FORCE
+	status=0; \
+	signoff run signoff/tbe.toml -j $(NUM_CORES) --only parasitics --out build/signoff/tbe-final \
+	    > $(SIGNOFF_LOGS)/tbe.log 2>&1 || status=1; \
+	signoff run signoff/tbe.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/tbe >> $(SIGNOFF_LOGS)/tbe.log 2>&1 & top=$$!; \
 	$(SCRIPTS_MAKE) check-scripts > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
 	wait $$top || status=1; wait $$checks || status=1; \
-	cat $(SIGNOFF_LOGS)/tbe.log $(SIGNOFF_LOGS)/checks.log; \
-	exit $$status
+	echo $$status > $@
+signoff: final $(SIGNOFF_LOGS)/tbe_split.status $(SIGNOFF_LOGS)/tbe.status
+	cat $(SIGNOFF_LOGS)/tbe_split.log $(SIGNOFF_LOGS)/tbe.log $(SIGNOFF_LOGS)/checks.log
+	grep -H . $(SIGNOFF_LOGS)/*.status
+	for status in $(SIGNOFF_LOGS)/tbe_split.status $(SIGNOFF_LOGS)/tbe.status; do test "$$(cat $$status)" = 0; done
 
 clean-flow:
 	rm -rf $(BUILD)/tbe_split $(BUILD)/tbe $(BUILD)/cell_counts.txt

@@ -195,7 +195,7 @@ minutes, it passed in about 32 minutes (the bench with coverage and mutants
 | `make place` | both levels through detailed placement, with checks |
 | `make cts`, `make route` | clock tree with timing repair, global route |
 | `make final` | detailed routing, fill, final report and GDS of both levels, and each level's post-route ECO (`make eco-split`, `make eco-top`) on sign-off's extraction of its base database; sign-off, the own checks, the partition's views and the hand-off take the ECO's databases |
-| `make signoff` | `make final`, then sign-off's extraction of both levels, the partition's sign-off, and the top's sign-off beside the own scripts, logs in `build/signoff/logs/` |
+| `make -j2 signoff` | `make final`; each level's sign-off with its extraction first, the partition's while the top builds, then the top's beside the own scripts; logs and exit statuses in `build/signoff/logs/`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, UPF and scan order in `build/handoff/` |
 | `make check-scripts` | the own scripts: latency, utilisation, clocks, flat timing, scan flush, power-down, IR taps against the floorplan, strict antenna check of the top's GDS |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
