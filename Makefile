@@ -187,9 +187,10 @@ $(TOP)/floorplan.done: $(TOP)/floorplan.hash
 	touch $@
 
 # The top's global placement runs on GP_CORES threads whatever NUM_CORES
-# says, so that a rebuild repeats the placement that was judged (record R17).
-# It gains little from more threads, and its timing-driven buffering stopped
-# with RSZ-2008 in two of the five placements run since R16 (records R16, R17).
+# says, so that a rebuild repeats a placement judged at that count. It gains
+# little from more threads (R17: 4 threads against 12 cost a minute or two).
+# Its timing-driven buffering stopped with RSZ-2008 on two of the six fenced
+# or denser trial placements of records R16 and R17.
 GP_CORES := 4
 $(TOP)/global_place.done: $(TOP)/global_place.hash
 	$(top_flow) NUM_CORES=$(GP_CORES) clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

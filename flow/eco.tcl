@@ -62,12 +62,124 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Hold repair by delay cells in front of each failing endpoint. The
+# resizer's hold repair legalises the whole block after every ten cells it
+# adds (DPL-0005 over all 107,000 cells): on R16's top it mended about 80 of
+# 2,042 endpoints in 10 minutes, and with placement parasitics 130 moves in
+# 20 minutes (record R17). Here each pass takes every endpoint whose hold
+# slack at any corner is under the margin, and puts the smallest delay cell
+# before it that covers its worst corner's need, as long as the endpoint's
+# setup slack at the slow corner keeps the setup margin; an endpoint that
+# needs more than the largest cell gets it and comes back in the next pass.
+# The cells' delays are the rise delays of the slow and fast Liberty at an
+# input slew of 0.097 ns and a load of 1 fF, for the flow's two corners. New
+# cells are legalised with the others below.
+set ::hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set ::hold_delays {
+    slow {0.180 0.257 0.538}
+    fast {0.079 0.116 0.240}
+}
+proc hold_failures {margin} {
+    set failures [dict create]
+    foreach corner $::env(CORNERS) {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                          -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            dict set failures [get_property $path endpoint] $corner [get_property $path slack]
+        }
+    }
+    return $failures
+}
+# A delay cell between a load (an instance pin or an output port) and its
+# net, at the load. It is made in the database: the resizer's insert_buffer
+# with a location stopped with a floating point exception in the legaliser's
+# pointOffMacro on R16's top (record R17). The timer follows the database's
+# changes; the new nets have no parasitics, and the load's old net keeps
+# those of its extraction.
+proc insert_hold_cell {term master_name} {
+    set block [ord::get_db_block]
+    set net [$term getNet]
+    set box [$term getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set index [incr ::hold_index]
+    set master [[ord::get_db] findMaster $master_name]
+    set cell [odb::dbInst_create $block $master eco_hold_$index]
+    set out [odb::dbNet_create $block eco_hold_net_$index]
+    $term disconnect
+    $term connect $out
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $out
+    $cell setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $cell setPlacementStatus PLACED
+}
+set ::hold_index 0
+
+proc eco_hold {} {
+    set margin $::env(HOLD_SLACK_MARGIN)
+    set setup_margin $::env(SETUP_SLACK_MARGIN)
+    set block [ord::get_db_block]
+    set added 0
+    set blocked {}
+    for {set pass 1} {$pass <= 6} {incr pass} {
+        set failures [hold_failures $margin]
+        set inserted 0
+        dict for {pin slacks} $failures {
+            set name [get_full_name $pin]
+            if {$name in $blocked} continue
+            set term [sta::sta_to_db_pin $pin]
+            if {$term eq "NULL"} {
+                set term [$block findBTerm $name]
+            }
+            if {$term eq "NULL"} {
+                error "eco: hold endpoint $name not found in the database"
+            }
+            # the smallest cell that covers every corner's need, else the largest
+            set choice 2
+            for {set index 0} {$index < 3} {incr index} {
+                set enough 1
+                dict for {corner slack} $slacks {
+                    if {[lindex [dict get $::hold_delays $corner] $index] < $margin - $slack} {
+                        set enough 0
+                    }
+                }
+                if {$enough} {
+                    set choice $index
+                    break
+                }
+            }
+            set setup [lindex [lsort -real [lmap path [find_timing_paths -path_delay max -corner slow -to $pin] \
+                                                {get_property $path slack}]] 0]
+            if {$setup eq ""} {
+                set setup 1e9
+            }
+            while {$choice >= 0 && $setup - [lindex [dict get $::hold_delays slow] $choice] < $setup_margin} {
+                incr choice -1
+            }
+            if {$choice < 0} {
+                lappend blocked $name
+                continue
+            }
+            insert_hold_cell $term [lindex $::hold_cells $choice]
+            incr inserted
+        }
+        incr added $inserted
+        set worst [lmap corner $::env(CORNERS) {format %.3f [sta::worst_slack -min -corner $corner]}]
+        puts "eco: hold pass $pass, [dict size $failures] endpoints under the margin, $inserted delay cells,\
+              [llength $blocked] held back by setup, worst hold [join $worst { / }]"
+        if {!$inserted} break
+    }
+    puts "eco: hold repair added $added delay cells; [llength $blocked] endpoints kept by their setup slack"
+    foreach name [lrange $blocked 0 19] {
+        puts "eco:   hold kept by setup: $name"
+    }
+}
+
 # repair
 # The resizer routes the nets that it changes. An incremental route opened
 # around it stops setup repair with GRT-0703, so it is opened afterwards.
 repair_design_helper
 repair_timing_helper -setup {*}$::env(TBE_REPAIR_ARGS)
-repair_timing_helper -hold {*}$::env(TBE_REPAIR_ARGS)
+eco_hold
 
 # Buffers still over their capacitance limit on the extraction. Repair keeps
 # each cell's footprint and buffers along the pins' Steiner tree, so a buffer

@@ -26,12 +26,12 @@ SPLIT_CORE = (1150.0, 620.0)
 TOP_CELL_AREA = 1334010.0
 UTILISATION = 0.47
 
-# Global placement target density. At the top's former 0.62, 4,279 of the
-# sort unit's cells spread into the lane channel south of the southern AET
-# row, walled in there by SRAMs and the partition, and its nets detoured
-# through the 77 um corridor east of that row (record R16). At 0.70, 3,579
-# went there and the placement's wire length fell by 2.7% (record R17).
-DENSITY = {"tbe": 0.70, "tbe_split": 0.65}
+# Global placement target density. At the top's 0.62, 4,279 of the sort
+# unit's cells spread into the lane channel south of the southern AET row,
+# walled in there by SRAMs and the partition, and its nets detoured through
+# the 77 um corridor east of that row (record R16). At 0.70, 3,579 still went
+# there, and the global route overflowed in that channel (record R17).
+DENSITY = {"tbe": 0.62, "tbe_split": 0.65}
 
 # West and east columns and the corridors between the columns. The corridor
 # west of the middle column also takes the north and south pins. The middle

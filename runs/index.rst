@@ -382,6 +382,24 @@ timing. Area is the cell area without macros.
      - 0
      - 1
      - 1.908
+   * - R17
+     - ``tbe``
+     - clock tree, density 0.70 and the corrected grid (repair's estimate)
+     - -0.170
+     - -341.1
+     - -0.268
+     -
+     - not run
+     -
+   * - R17
+     - ``tbe``
+     - global route, density 0.70 (antenna repair's route stopped after two hours)
+     -
+     -
+     -
+     - 157
+     - not run
+     -
 
 Records:
 
@@ -403,3 +421,4 @@ Records:
    r14-partition-pins-one-route-eco
    r15-banks-abut-clock-topmetal1
    r16-top-grid-clock-layers
+   r17-sort-pocket-trials-hold-cells

@@ -30,7 +30,14 @@ input FIFO macros and a spacing error at the east edge), which commit
 -9.615 ns and hold -1.189 ns at the slow corner, since sort unit nets from
 its part south of the southern AET row detour through a crowded channel.
 The post-route ECO was stopped in its hold repair, which would have needed
-over four hours. `make signoff` has not yet run to its end in one session
+over four hours; the ECO now repairs hold with delay cells of its own,
+which on R16's base database took hold from -1.189 to -0.140 ns at the
+slow corner in 19 s, by its own timing, leaving 98 sort unit endpoints that
+also miss setup (R17, not routed or signed off). R17 tried to keep the sort unit out of that channel: a denser
+placement (0.70) left the global route with 157 overflowed edges there and
+was taken back, and a fence for the second lane over the channel emptied it
+but cost the lane 3.2 ns; no routed top came from R17, so the figures below
+are still R16's. `make signoff` has not yet run to its end in one session
 (pending row `make_signoff_time`). The throughput goal is not met. Figures
 below come from the builds named in the Source column; bench, coverage and
 mutant figures from the CI dry run at 4c870cc.
@@ -87,7 +94,12 @@ Open, each with its row in `signoff/pending`:
   SRAM: one net of 470 um span was routed over 2,854 um. The sort unit's
   gated clock trees share that channel. One trial with an exclusive fence
   for the sort unit over the centre band (about 62% full) stopped global
-  placement with RSZ-2008 in its timing-driven pass (R16). The
+  placement with RSZ-2008 in its timing-driven pass (R16). In R17 a target
+  density of 0.70 still left 3,579 sort cells there and the global route
+  overflowed in that channel (157 edges), an exclusive fence for the second
+  lane over the channel emptied it but left the lane's paths at -3.2 ns, and
+  an exclusive region with no cells over the channel was stopped before its
+  result; RSZ-2008 stopped one more trial placement, on a packer net. The
   worst hold misses are at the elastic buffer SRAM's data inputs. The
   post-route ECO's setup repair reached -0.194 ns; its hold repair (2,042
   endpoints, every cell legalised after each ten) would have needed over
@@ -167,7 +179,9 @@ Open, each with its row in `signoff/pending`:
 - `make signoff` has not yet run to its end. In R13 it was stopped in the
   top's post-route ECO; in R14, with the ECO now routing once, in the
   ECO's hold repair; in R15 in the ECO's detailed route, which stalled; in
-  R16 in the ECO's hold repair again.
+  R16 in the ECO's hold repair again. In R17 the target was restructured
+  (the partition's sign-off beside the top's build, exit statuses kept) but
+  not run: the top's rebuild stopped at its global route.
 
 ## Building and testing
 
