@@ -176,6 +176,12 @@ threads, with no design or setup repair before it:
    eco: hold pass 6, 98 endpoints under the margin, 0 delay cells, 98 held back by setup, worst hold -0.140 / -0.435
    eco: hold repair added 2640 delay cells; 98 endpoints kept by their setup slack
    hold repair 19 s
+   after: hold -0.140 / -0.435 setup -9.615
+   after re-estimate: hold -0.109 / -0.423 setup -9.615
+
+The last line is after a fresh global-route estimate of every net with the
+extraction read over it again (the reader warned where a load had moved to a
+delay cell's net).
 
 The 98 endpoints left are sort unit registers (``u_sort/u_net/g_layer[3]``,
 ``so_rec``, ``u_collect/group_rec``) that miss setup too: their launch and
@@ -185,6 +191,30 @@ with the new nets unextracted and the loads' old nets keeping their
 extracted parasitics; the trial was neither legalised nor routed, and
 sign-off has not timed it. With the setup repair of a full ECO before it,
 fewer endpoints should be held back; that is not yet run.
+
+Then the whole ECO (``flow/eco.tcl`` at 400412e) was started on R16's base
+database in a scratch folder, 6 threads, beside the CI dry run. Its repair
+part, by the ECO's own timing:
+
+.. code-block:: text
+
+   eco: before slow setup -9.615 hold -1.189
+   eco: before fast setup 1.962 hold -0.896
+   repair_design: 510 buffers, 269 resized (140 s)
+   repair_timing -setup: final -0.194 ns, 22 endpoints (55 s)
+   eco: hold pass 1, 2042 endpoints under the margin, 2042 delay cells, 0 held back by setup, worst hold -0.785 / -0.709
+   eco: hold pass 2, 651 endpoints under the margin, 651 delay cells, 0 held back by setup, worst hold -0.255 / -0.479
+   eco: hold pass 3, 139 endpoints under the margin, 139 delay cells, 0 held back by setup, worst hold 0.030 / -0.249
+   eco: hold pass 4, 87 endpoints under the margin, 72 delay cells, 15 held back by setup, worst hold 0.030 / -0.097
+   eco: hold pass 6, 15 endpoints under the margin, 0 delay cells, 15 held back by setup, worst hold 0.030 / -0.097
+   eco: hold repair added 2915 delay cells; 15 endpoints kept by their setup slack
+   eco: 3447 cells added, 0 removed, 421 resized, 8113 of 109776 nets changed, every net to route again
+
+After the setup repair only 15 endpoints are held back, and the slow corner
+meets the hold margin; the fast corner keeps -0.097 ns at sort unit
+registers that also miss setup. The legalisation passed, and the detailed
+route of every net was still running when this record was written; its end,
+the final stage and sign-off on the result are not part of this record.
 
 Other changes
 -------------

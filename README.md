@@ -31,9 +31,10 @@ input FIFO macros and a spacing error at the east edge), which commit
 its part south of the southern AET row detour through a crowded channel.
 The post-route ECO was stopped in its hold repair, which would have needed
 over four hours; the ECO now repairs hold with delay cells of its own,
-which on R16's base database took hold from -1.189 to -0.140 ns at the
-slow corner in 19 s, by its own timing, leaving 98 sort unit endpoints that
-also miss setup (R17, not routed or signed off). R17 tried to keep the sort unit out of that channel: a denser
+which on R16's base database after the ECO's setup repair (-0.194 ns)
+took hold from -1.189 / -0.896 ns (slow / fast) to +0.030 / -0.097 ns with
+2,915 delay cells, by its own timing, leaving 15 sort unit endpoints that
+also miss setup (R17; that ECO's route had not ended, nothing signed off). R17 tried to keep the sort unit out of that channel: a denser
 placement (0.70) left the global route with 157 overflowed edges there and
 was taken back, and a fence for the second lane over the channel emptied it
 but cost the lane 3.2 ns; no routed top came from R17, so the figures below
