@@ -200,9 +200,10 @@ It runs the model's unit tests, the bench, coverage and mutants through
 `signoff`, the self-tests of the floorplan check, the own scripts and the
 hand-off checks, the latency measurement, both levels through placement with
 their checks, `signoff run --early` on both levels, and the floorplan check.
-On a clean clone at 413e415, beside a placement trial for its first 15
-minutes, it passed in about 32 minutes (the bench with coverage and mutants
-398 s, the top's placement 1,134 s, the partition's 163 s; R16).
+On a clean clone at 400412e, beside a post-route ECO trial on 6 threads,
+it passed in about 26 minutes (the bench with coverage and mutants 360 s,
+the top's placement 858 s with global placement on 4 threads, the
+partition's 138 s; R17).
 
 | Target | Result |
 |---|---|
