@@ -79,9 +79,14 @@ wire length (HPWL) at the last timing-driven iteration (overflow 0.19).
    * - exclusive region over the pocket and corridor with no cells;
        density 0.70
      - passed the first timing-driven iteration; stopped by hand to free
-       the cores for the build below, not judged
+       the cores for the build below
      -
      -
+   * - the same region, density 0.62 (run again at the end of the session)
+     - placed; the placer reported no region (no GPL-0032 line), so a
+       region without cells is ignored
+     - 4,288
+     - 4.320
 
 RSZ-2008 is the same internal error that stopped R16's sort unit fence
 trial, here on a packer net outside any fence, so it is not tied to one
@@ -230,7 +235,10 @@ Not done
 
 * No routed top from this session: no detailed route, ECO or sign-off. The
   corrected TopMetal1 grid is not yet verified by sign-off.
-* The empty exclusive region over the pocket (the last trial) is the
-  candidate for the next run, at density 0.62; it was stopped before its
-  result, so nothing is known of its timing or routing.
+* Nothing tried here keeps the sort unit out of the pocket without harm:
+  global placement ignores a region without cells, a region holding the
+  locked read registers diverges, and the lane's fence costs the lane 3.2 ns.
+  Left for the next session: a fence holding the sort unit's pocket cluster
+  (``u_collect`` and the output stage) north of the row, or a floorplan
+  change that opens the corridor.
 * ``make signoff`` has still not run to its end.

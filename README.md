@@ -99,8 +99,8 @@ Open, each with its row in `signoff/pending`:
   density of 0.70 still left 3,579 sort cells there and the global route
   overflowed in that channel (157 edges), an exclusive fence for the second
   lane over the channel emptied it but left the lane's paths at -3.2 ns, and
-  an exclusive region with no cells over the channel was stopped before its
-  result; RSZ-2008 stopped one more trial placement, on a packer net. The
+  an exclusive region with no cells over the channel was ignored by the
+  placer (4,288 sort cells stayed); RSZ-2008 stopped one more trial placement, on a packer net. The
   worst hold misses are at the elastic buffer SRAM's data inputs. The
   post-route ECO's setup repair reached -0.194 ns; its hold repair (2,042
   endpoints, every cell legalised after each ten) would have needed over
