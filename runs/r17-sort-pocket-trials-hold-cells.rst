@@ -217,9 +217,12 @@ part, by the ECO's own timing:
 
 After the setup repair only 15 endpoints are held back, and the slow corner
 meets the hold margin; the fast corner keeps -0.097 ns at sort unit
-registers that also miss setup. The legalisation passed, and the detailed
-route of every net was still running when this record was written; its end,
-the final stage and sign-off on the result are not part of this record.
+registers that also miss setup. The legalisation passed. The detailed route
+of every net reached no violations after 1 hour 5 minutes (6 threads:
+30,886 violations after the first iteration, 7,902, 6,808, 505, then down
+to 0), and 49 nets broke the antenna rule after it, so its antenna rounds
+were running when this record was written. Their end, the final stage and
+sign-off on the result are not part of this record.
 
 Other changes
 -------------

@@ -34,7 +34,8 @@ over four hours; the ECO now repairs hold with delay cells of its own,
 which on R16's base database after the ECO's setup repair (-0.194 ns)
 took hold from -1.189 / -0.896 ns (slow / fast) to +0.030 / -0.097 ns with
 2,915 delay cells, by its own timing, leaving 15 sort unit endpoints that
-also miss setup (R17; that ECO's route had not ended, nothing signed off). R17 tried to keep the sort unit out of that channel: a denser
+also miss setup (R17; its route of every net was clean after 65 minutes and was in its
+antenna rounds at the end of the session, nothing signed off). R17 tried to keep the sort unit out of that channel: a denser
 placement (0.70) left the global route with 157 overflowed edges there and
 was taken back, and a fence for the second lane over the channel emptied it
 but cost the lane 3.2 ns; no routed top came from R17, so the figures below
