@@ -151,7 +151,7 @@ $(VIEWS)/tbe_split.gds: $(SPLIT)/eco.done
 
 # top
 $(TOP)/synth.hash: FORCE
-	@$(call STAMP,$(TOP_SOURCES)) $@ $(TOP_SOURCES) flow/synth.mk flow/synth.tcl flow/tbe/config.mk
+	@$(call STAMP,$(TOP_SOURCES)) $@ $(TOP_SOURCES) flow/synth.mk flow/synth.tcl flow/tbe/synth.tcl flow/tbe/config.mk
 $(TOP)/floorplan.hash: $(TOP)/synth.done $(VIEWS)/views.done FORCE
 	@$(call floorplan,tbe,$(TOP))
 	@$(PYTHON) flow/floorplan.py --level tbe --fences $(TOP)/fences.tcl

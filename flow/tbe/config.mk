@@ -16,6 +16,9 @@ export SYNTH_BLACKBOXES = tbe_split
 include $(PROJECT_DIR)/flow/tbe/repair.mk
 include $(PROJECT_DIR)/flow/common.mk
 
+# arrays keep their elements' register names (flow/tbe/synth.tcl)
+export SYNTH_SCRIPT := $(PROJECT_DIR)/flow/tbe/synth.tcl
+
 # the top's own grid and clock layers
 export PDN_TCL = $(PROJECT_DIR)/flow/tbe/pdn.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/tbe/fastroute.tcl
