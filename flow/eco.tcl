@@ -254,7 +254,18 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
+# With every old cell locked, the top's 3,810 delay cells of R18 left 79 of
+# them without a site within the legaliser's reach (DPL-0036). Then every
+# cell is legalised, old ones too: so many new cells change more nets than
+# the share below, so that every net is routed again in any case.
+if {[catch {detailed_placement} message]} {
+    puts "eco: legalisation with the old cells locked failed ($message); every cell is legalised"
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
