@@ -400,6 +400,33 @@ timing. Area is the cell area without macros.
      - 157
      - not run
      -
+   * - R18
+     - ``tbe_split``
+     - post-route ECO, sign-off (SIGNOFF PASS)
+     - +0.162
+     -
+     - +0.159
+     -
+     - 0
+     -
+   * - R18
+     - ``tbe``
+     - detailed route and base sign-off (SIGNOFF OPEN; routing, lvs, drc pass); ECO stopped at its global route
+     - -5.479
+     - -501.2
+     - -1.571
+     - 0
+     - 0
+     - 1.904
+   * - R18
+     - ``tbe``
+     - trial: AET halves together, global route
+     - -2.674
+     - -724.8
+     - -1.231
+     - 0
+     - not run
+     -
 
 Records:
 
@@ -422,3 +449,4 @@ Records:
    r15-banks-abut-clock-topmetal1
    r16-top-grid-clock-layers
    r17-sort-pocket-trials-hold-cells
+   r18-full-run-eco-legalisation

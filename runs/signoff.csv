@@ -2,15 +2,15 @@ name,figure,value
 tbe_split,bench_cycles,19669
 tbe_split,bench_throughput_pct,73.7
 tbe_split,bench_wide_throughput_pct,32.28
-tbe_split,cell_area_um2,339235
+tbe_split,cell_area_um2,339338
 tbe_split,core_area_um2,712958
 tbe_split,die_area_um2,751996
 tbe_split,excepted_endpoints,0
 tbe_split,exceptions,2
-tbe_split,hold_slack_ns,0.020722
+tbe_split,hold_slack_ns,0.0245
 tbe_split,period_ns,7.142
-tbe_split,power_mw,29.5494
-tbe_split,setup_slack_ns,0.011964
+tbe_split,power_mw,29.5535
+tbe_split,setup_slack_ns,0.01265
 tbe_split,synth_cells,15205
 tbe_split,timed_endpoints,10672
-tbe_split,wire_length_um,1.02976e+06
+tbe_split,wire_length_um,1.02989e+06

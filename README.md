@@ -10,60 +10,60 @@ IHP SG13G2 at 140 MHz, with 16 SRAM macros and an intersection splitter
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![tbe routed in R16, before its post-route ECO, cells coloured by unit](runs/img/r16_tbe_final.png)
+![tbe routed in R18, before its post-route ECO, cells coloured by unit](runs/img/r18_tbe_base.png)
 
 **Status: not signed off.** The RTL is frozen at commit 8011663 with
 `SORT_WIDTH` 6; it passes its bench, coverage and mutant bars against the
 reference model and fits sign-off's size bar. The partition `tbe_split` is
-signed off on the flow of commit 14b250a: with its record pins moved to the
-north edge, its post-route ECO database ends SIGNOFF PASS with 27 checks
-and, run again against the renewed record, 28 (R14). The top has no
-sign-off pass and no record row. In R16 the top got a grid with 24 um
-TopMetal1 straps and Metal5 straps across the core, and its clock nets
-route on Metal2 to Metal5. Sign-off on that build's database before its
-post-route ECO (flow of f6f9812) gave a static drop of 0.74% on VDD and
-1.09% on VSS, within the top's 1.2% (R15: 2.52% and 2.73%), with `grid`,
-gate-level simulation and levels passing. It failed `routing`, `lvs` and
-`drc` where widened TopMetal1 straps of VDD and VSS met (a short by the
-input FIFO macros and a spacing error at the east edge), which commit
-413e415 corrects (not yet built). Timing is far off: setup
--9.615 ns and hold -1.189 ns at the slow corner, since sort unit nets from
-its part south of the southern AET row detour through a crowded channel.
-The post-route ECO was stopped in its hold repair, which would have needed
-over four hours; the ECO now repairs hold with delay cells of its own,
-which on R16's base database after the ECO's setup repair (-0.194 ns)
-took hold from -1.189 / -0.896 ns (slow / fast) to +0.030 / -0.097 ns with
-2,915 delay cells, by its own timing, leaving 15 sort unit endpoints that
-also miss setup (R17; its route of every net was clean after 65 minutes and was in its
-antenna rounds at the end of the session, nothing signed off). R17 tried to keep the sort unit out of that channel: a denser
-placement (0.70) left the global route with 157 overflowed edges there and
-was taken back, and a fence for the second lane over the channel emptied it
-but cost the lane 3.2 ns; no routed top came from R17, so the figures below
-are still R16's. `make signoff` has not yet run to its end in one session
-(pending row `make_signoff_time`). The throughput goal is not met. Figures
-below come from the builds named in the Source column; bench, coverage and
-mutant figures from the CI dry run at 4c870cc.
+signed off: its post-route ECO database, with the ECO's scripted hold repair
+(24 delay cells), ends SIGNOFF PASS with 27 checks and a renewed record row
+(R18, flow of 9f2730e). The top has no sign-off pass and no record row. In
+R18 it was built again from its floorplan (flow of 9f2730e, density 0.62,
+the corrected TopMetal1 widening of 413e415) and routed clean; sign-off on
+that base database, before its post-route ECO, passed 24 checks, now with
+`routing`, `lvs` and `drc` (R16 failed them at a TopMetal1 short), `grid`,
+`ir` (drop 0.86% on VDD and 1.10% on VSS against 1.2%), gate-level
+simulation and levels, and ended SIGNOFF OPEN on `slack`, `clocks`,
+`electrical`, `rtl`, `goals` and `record`, each on its pending row. Timing
+is far off: setup -6.662 ns and hold -1.683 ns at the slow corner, hold
+-1.258 ns at the fast corner; the registers' clock arrivals spread over
+2.24 ns, most in the sort unit, part of whose logic sits in the lane channel
+south of the southern AET row. The post-route ECO repaired to setup -0.577
+ns and hold +0.040 / -0.557 ns (slow / fast) by its own timing with 3,810
+delay cells, but produced no database: its legalisation with the old cells
+locked failed (now it falls back to legalising every cell, 986ea74), then
+its incremental global route of every net did not end within an hour, and a
+fresh global route tried instead overflowed (not kept). `make signoff` has
+still not run to its end (pending row `make_signoff_time`). Two changes are
+not yet built past placement: the top's synthesis now keeps array
+registers' element names (fc847bb), which should clear the `rtl` check's
+909 unmatched registers, and the ECO's fallback legalisation. A trial with
+the AET's high halves moved beside the low ones cut the clock spread from
+3.32 to 1.90 ns and the fast hold misses eightfold at global route (R18); the
+floorplan in the repository is unchanged. The throughput goal is not met.
+Figures below come from the builds named in the Source column; bench,
+coverage and mutant figures from the CI dry run at 4c870cc.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, `tbe`, sign-off | met | -9.615 ns slow (978 endpoints), -1.988 typical, fast met; before the post-route ECO; R15 (clock on TopMetal1, withdrawn): -1.375 | R16 |
-| Hold, `tbe`, sign-off | met | -1.189 ns slow, -1.037 typical, -0.896 fast; before the post-route ECO; R15: -0.340 slow | R16 |
-| Setup and hold, `tbe`, after the post-route ECO | met | no ECO database: setup repair reached -0.194 ns (22 endpoints) by the ECO's own timing, and its hold repair (2,042 endpoints) was stopped | R16 |
+| Setup, `tbe`, sign-off | met | -6.662 ns slow (1,372 endpoints), -0.940 typical, +2.307 fast; before the post-route ECO; R16: -9.615 slow | R18 |
+| Hold, `tbe`, sign-off | met | -1.683 ns slow, -1.407 typical, -1.258 fast; before the post-route ECO; R16: -1.189 slow | R18 |
+| Setup and hold, `tbe`, after the post-route ECO | met | no ECO database: its repair reached setup -0.577 ns (287 endpoints) and hold +0.040 / -0.557 ns (slow / fast) by its own timing, and its global route did not end | R18 |
 | Setup and hold, flat across both levels | met | setup -9.754 ns slow, +1.880 fast; hold -1.220 ns slow, -0.927 fast; top before its post-route ECO | `make check-flat-timing`, R16 |
 | Clock skew between related registers | at most 0.5 ns | 1.566 ns setup and 1.655 hold (slow), 1.061 and 1.062 (fast), sort unit; top before its post-route ECO (R15 with the clock on TopMetal1: 0.615 slow) | `make check-clocks`, R16 |
-| Setup, `tbe_split`, sign-off | met | +0.012 ns slow (record pin `xs_slope[23]` to `u_pairs`), +1.949 typical, +2.981 fast; +0.345 slow before its record pins moved to the north edge | R14 |
-| Hold, `tbe_split`, sign-off | met | +0.134 ns slow, +0.082 typical, +0.021 fast | R14 |
-| Sign-off, `tbe_split` | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, record renewed (`lock` N/A in that checkout; passes in the project's own) | R14 |
-| Sign-off, `tbe` | SIGNOFF PASS | not reached: SIGNOFF FAIL before the post-route ECO, 20 checks passed, `grid`, `ir`'s figures, `gatesim` and `levels` among them; failed `routing`, `lvs` and `drc` (one VDD to VSS short on TopMetal1, corrected in 413e415, not yet built) and `ir` (its pending row, now removed); open `slack`, `electrical`, `clocks`, `rtl`, `goals`, and no `record` row yet | R16 |
+| Setup, `tbe_split`, sign-off | met | +0.013 ns slow (record pin `xs_slope[23]` to `u_pairs`), +1.949 typical, +2.981 fast | R18 |
+| Hold, `tbe_split`, sign-off | met | +0.133 ns slow, +0.076 typical, +0.025 fast | R18 |
+| Sign-off, `tbe_split` | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, record renewed (`lock` N/A in that checkout; passes in the project's own) | R18 |
+| Sign-off, `tbe` | SIGNOFF PASS | not reached: SIGNOFF OPEN before the post-route ECO, 24 checks passed, `routing`, `lvs`, `drc`, `grid`, `ir`, `gatesim` and `levels` among them; open `slack`, `electrical`, `clocks`, `rtl`, `goals`, and no `record` row yet | R18 |
 | Peak-workload throughput | at least 90% | 73.70% | bench `workload`, R05 |
 | Wide-band throughput | | 32.28% | bench `wide`, R05 |
 | Latency, band within sorter width | at most 30 cycles | 26 cycles | `make check-latency`, R16 |
 | Cells, `tbe` | about 25,000 (bar 75,000) | 78,931 at synthesis, 107,396 placed; size check passes | R10 |
 | Cells, `tbe_split` | about 6,000 (bar 18,000) | 15,205 at synthesis, 20,539 placed; size check passes | R10 |
 | Utilisation, `tbe` | 47%, outline 2:1 | core 3696.96 x 1848.42 um, derived for 47.09% from the frozen netlist's synthesis; 52.3% of it once placed and routed, with scan, trees and repair | `doc/plan.rst`, `make check-utilization`, R16 |
-| Static IR drop | 1.2% at `tbe`, 0.4% at `tbe_split` | `tbe_split` 0.150% (VDD_SW), 0.181% (VSS) (R14); `tbe` 0.74% (VDD) and 1.09% (VSS) at five taps a rail (R16; R15: 2.52% and 2.73%) | R14, R16 |
+| Static IR drop | 1.2% at `tbe`, 0.4% at `tbe_split` | `tbe_split` 0.150% (VDD_SW), 0.181% (VSS) (R18); `tbe` 0.86% (VDD) and 1.10% (VSS) at five taps a rail (R18; R16: 0.74% and 1.09%) | R18 |
 | Bench | every run passes | 12 of 12 | `signoff run --only bench` |
 | Coverage | 90% lines and branches | passes | `signoff run --only coverage` |
 | Mutants, `tbe` | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI dry run |
@@ -81,43 +81,41 @@ post-route ECO), the top's structure, crossings, equivalence, gate-level
 simulation, antenna, power, placement, grid and constraint checks, the
 top's static drop within its share (R16), the size bar, the latency bound,
 the own sign-off scripts with their self-tests, and the hand-off and
-sign-off targets. The top's DRC with the kit's main rules, LVS and
-`routing` passed on R15's layout and failed on R16's at one VDD to VSS
-short of the widened TopMetal1 straps, which 413e415 corrects; that
-correction has not been built or signed off.
+sign-off targets. The top's DRC with the kit's main rules, LVS and `routing` pass on R18's
+base layout, the first built with the TopMetal1 correction of 413e415.
 
 Open, each with its row in `signoff/pending`:
 
-- Top timing: sign-off before the post-route ECO gave setup -9.615 ns and
-  hold -1.189 ns at the slow corner on R16's build (R15, clock on
-  TopMetal1: -1.375 and -0.340). The worst paths are sort unit nets from its
-  part south of the southern AET row (4,437 of its 29,762 cells), which pass
-  the 77 um channel between an AET SRAM and the partition or detour round the
-  SRAM: one net of 470 um span was routed over 2,854 um. The sort unit's
-  gated clock trees share that channel. One trial with an exclusive fence
-  for the sort unit over the centre band (about 62% full) stopped global
-  placement with RSZ-2008 in its timing-driven pass (R16). In R17 a target
-  density of 0.70 still left 3,579 sort cells there and the global route
-  overflowed in that channel (157 edges), an exclusive fence for the second
-  lane over the channel emptied it but left the lane's paths at -3.2 ns, and
-  an exclusive region with no cells over the channel was ignored by the
-  placer (4,288 sort cells stayed); RSZ-2008 stopped one more trial placement, on a packer net. The
-  worst hold misses are at the elastic buffer SRAM's data inputs. The
-  post-route ECO's setup repair reached -0.194 ns; its hold repair (2,042
-  endpoints, every cell legalised after each ten) would have needed over
-  four hours and was stopped.
-- Top `electrical`: 929 pins over the slew limit (up to 7.57 ns), 284 over
-  the capacitance limit (up to 867 fF), 6 over the fanout limit, and five
-  scan inputs without a port buffer, before the ECO (R16).
-- Top `clocks`: port skew 0.788 ns against 0.5 at a sort unit register, and
-  752 ps of clock slew against 150 on 17 sort unit pins at the typical
-  corner (R16); `make check-clocks` gives 1.566 ns of setup skew and
-  1.655 ns of hold skew between related registers of the sort unit (R16,
-  clock on Metal2 to Metal5; R15 on TopMetal1: 0.615 ns).
-- Top `rtl`: 909 registers in arrays of packed words are reported as
-  differing from the RTL under names that the RTL does not have (R16, as in
-  R12), while `equiv` against the synthesised netlist and the gate-level
-  runs pass; not traced further.
+- Top timing: sign-off on R18's base database, before its post-route ECO,
+  gave setup -6.662 ns and hold -1.683 ns at the slow corner and hold
+  -1.258 ns at the fast corner (R16: -9.615, -1.189, -0.896). The
+  registers' clock arrivals spread over 2.24 ns at the slow corner (the
+  flow's own check of the final stage), most of it in the sort unit, part of
+  whose logic (about 4,200 cells) sits in the lane channel south of the
+  southern AET row, walled in by two SRAMs and the partition (R16, R17). The
+  worst hold misses are at the elastic buffer SRAM's data inputs and in the
+  sort unit. The post-route ECO's repair reached setup -0.577 ns and hold
+  +0.040 / -0.557 ns by its own timing, leaving 56 sort unit endpoints that
+  miss setup as well, but its route did not end (R18). A trial floorplan with
+  the AET's high halves beside the low ones, judged at global route, cut the
+  clock spread to 1.90 ns and hold misses at the fast corner from -729 to
+  -93 ns in total, with setup no better (R18); it is not in the flow yet.
+- Top `electrical`: 949 pins over the slew limit (up to 6.98 ns), 316 over
+  the capacitance limit (up to 904 fF), 7 over the fanout limit, and five
+  scan inputs without a port buffer, before the ECO (R18); the ECO's repair
+  mends the slew and capacitance misses by its own count.
+- Top `clocks`: port skew 0.655 ns against 0.5 at an elastic buffer
+  register, and 1,162 ps of clock slew against 150 on 45 sort unit pins at
+  the typical corner (R18); `make check-clocks` gave 1.566 ns of setup skew
+  and 1.655 ns of hold skew between related registers of the sort unit
+  (R16; not run on R18).
+- Top `rtl`: 909 registers in arrays are reported as differing from the
+  RTL. The cause is synthesis: its memory passes merge an array's words into
+  wider ones (`count_end`, 2 x 16 bits, became one 32-bit word named
+  `count_end[0][0]` to `count_end[0][31]`). The top's synthesis now maps
+  arrays to registers first (fc847bb); a scratch netlist holds every name
+  that was missing, but it has not been routed, so the check has not run on
+  it (R18).
 - Top `record`: `runs/signoff.csv` has no row for the top; it is to be
   recorded from the first full run on the ECO's database.
 - Utilisation: 52.3% of the core against 47% (R16). The outline was sized
@@ -181,9 +179,12 @@ Open, each with its row in `signoff/pending`:
 - `make signoff` has not yet run to its end. In R13 it was stopped in the
   top's post-route ECO; in R14, with the ECO now routing once, in the
   ECO's hold repair; in R15 in the ECO's detailed route, which stalled; in
-  R16 in the ECO's hold repair again. In R17 the target was restructured
-  (the partition's sign-off beside the top's build, exit statuses kept) but
-  not run: the top's rebuild stopped at its global route.
+  R16 in the ECO's hold repair again; in R17 the top's rebuild stopped at
+  its global route. In R18 it ran the partition's ECO and sign-off (SIGNOFF
+  PASS) and the top to its routed base, and stopped in the top's ECO
+  (legalisation, then its global route).
+- The own scripts (`make check-scripts`) last ran on R16's databases; they
+  read the top's ECO database, which R18 did not produce.
 
 ## Building and testing
 
@@ -201,10 +202,11 @@ It runs the model's unit tests, the bench, coverage and mutants through
 `signoff`, the self-tests of the floorplan check, the own scripts and the
 hand-off checks, the latency measurement, both levels through placement with
 their checks, `signoff run --early` on both levels, and the floorplan check.
-On a clean clone at 400412e, beside a post-route ECO trial on 6 threads,
-it passed in about 26 minutes (the bench with coverage and mutants 360 s,
-the top's placement 858 s with global placement on 4 threads, the
-partition's 138 s; R17).
+On a clean clone at 986ea74, beside the top's sign-off (8 threads) and
+its ECO, it passed in about 41 minutes (the bench with coverage and
+mutants 471 s, the top's placement 1,516 s with global placement on 4
+threads, the partition's 188 s; R18); at 400412e, with fewer runs beside it,
+in about 26 minutes (R17).
 
 | Target | Result |
 |---|---|
