@@ -301,8 +301,20 @@ eight at the fast corner; setup is no better (the scheduler's worst is
 trial has the array register names of fc847bb, 349 more cells), which the
 comparison does not separate. In the trial ``clk_core``'s pin, at the centre
 of the south edge, lies under a high half rather than in a gap; it was not
-moved, and the trial was not routed in detail. The floorplan in the
-repository is unchanged.
+moved, and the trial was not routed in detail.
+
+A second trial at the end of the session (7 threads, beside the CI dry run)
+kept the halves together and moved ``clk_core``'s pin into the new gap, at
+x = 2244 to 2254 um on the south edge. The same check of its global route:
+no overflow (usage 33.19%); setup -3.609 ns slow (total -652.6, the sort
+unit 338 endpoints), +2.394 fast; hold -0.692 ns slow (total -16.74) and
+-0.798 ns fast (total -54.01, the sort unit's worst -0.738 on 89
+endpoints); register clock arrivals at the slow corner median 2.601, max
+3.541, spread 1.234 ns (fast: spread 1.022). The tree's repair left setup
+at -0.214 ns and added 1,300 hold buffers. Against the first trial the
+clock is shorter and tighter and hold better again, while the sort unit's
+worst setup path is 0.9 ns worse; those paths were not read. The floorplan
+in the repository is unchanged.
 
 What this run leaves
 --------------------
@@ -316,7 +328,7 @@ What this run leaves
   scripts not run on it. ``make signoff`` has again not run to its end.
 - Two changes not yet built past placement: the top's synthesis with array
   register names (fc847bb), and the ECO's fallback legalisation (986ea74).
-- For the next build: the trial's floorplan with the AET halves together,
-  with ``clk_core``'s pin moved into the new east gap, judged at global
-  route against the base figures above; and an ECO route that neither
+- For the next build: the second trial's floorplan (AET halves together,
+  ``clk_core`` in the new east gap), after reading its sort unit setup
+  paths; and an ECO route that neither
   reroutes all 110,000 nets incrementally nor overflows.
