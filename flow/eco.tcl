@@ -176,9 +176,19 @@ proc eco_hold {} {
 
 # repair
 # The resizer routes the nets that it changes. An incremental route opened
-# around it stops setup repair with GRT-0703, so it is opened afterwards.
+# around it stops setup repair with GRT-0703, so it is opened afterwards,
+# and before the hold repair: the global router routes again only the nets
+# that change while its incremental route is open. In record R19 it was
+# opened after the hold repair, and the 56 nets of delay cells that the
+# legaliser then left in place never got a global route (no guide, no
+# wire), so that sign-off found them open. With the route open, the
+# resizer's buffer insertion at the ports below legalises the whole block,
+# old cells too; a moved cell's nets count as changed and are routed again.
+# In a trial on R19's base the locked legalisation that follows then moved
+# cells by 6.2 um at most, against 138 um in R19.
 repair_design_helper
 repair_timing_helper -setup {*}$::env(TBE_REPAIR_ARGS)
+global_route -start_incremental
 eco_hold
 
 # Buffers still over their capacitance limit on the extraction. Repair keeps
@@ -213,7 +223,6 @@ proc upsize_buffers {} {
     return $upsized
 }
 puts "eco: [upsize_buffers] buffers upsized for their load"
-global_route -start_incremental
 
 # port buffers
 # Timing repair can take out the buffer between a port and its logic, which
@@ -323,11 +332,9 @@ puts "eco: $added cells added, $removed removed, $resized resized, $rewired of\
       [llength $signal_nets] nets changed, [expr {$reroute_all ? "every net" : "those nets"}] to route again"
 global_route -end_incremental
 # Every signal net with two pins or more must have a global route now. In
-# record R19 the incremental route left 56 nets of delay cells that the hold
-# repair had made without one (no wire, no guide), and sign-off found them
-# open. Taking a pin off each net without a wire and putting it back, once
-# the route was open, did not change that (58 left in a trial), so the ECO
-# stops here until the cause is mended.
+# record R19 the incremental route, opened after the hold repair, left 56
+# nets of delay cells without one, and sign-off found them open; the check
+# stops the ECO on such nets (it counted 56 on R19's database).
 set unrouted {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
