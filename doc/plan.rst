@@ -674,10 +674,12 @@ setup repair takes every failing endpoint, where the repair after the tree
 takes the worst 2% (record R19: -0.070 ns against -1.000 ns by the ECO's
 own timing). Only new and resized cells move; where some new cells find no
 site within the legaliser's default reach, it tries again with a reach of
-1000 by 400 um before it moves old cells. The ECO stops if any signal net
-is left without a global route (record R19: the incremental route left 56
-nets of delay cells unrouted, and the cause is not yet mended). Where the changed nets are at most 1% of the signal
-nets (the partition: 53 of 20,498, record R14), only they are routed again. Above that
+1000 by 400 um before it moves old cells. The global router's incremental
+route opens before the hold repair, since it routes again only the nets
+that change while it is open: opened after it in record R19, it left 56
+nets of delay cells that the legaliser did not move without a route. The
+ECO stops if any signal net is left without a global route. Where the
+changed nets are at most 1% of the signal nets (the partition: 53 of 20,498, record R14), only they are routed again. Above that
 every net is routed again from the global routes, with antennas repaired on
 those routes first: the detailed router's first pass rips up every net in a
 window that holds an unrouted net, and the top's 12,146 changed nets lay
