@@ -26,6 +26,11 @@ proc report_eco {when} {
           fanout [sta::max_fanout_violation_count]"
 }
 
+# A database of an earlier round has fillers. They go before the estimate:
+# taken out after it, they leave the estimator with invalid nets, and the
+# repair stops with EST-0104 (a trial on record R19's ECO database).
+remove_fillers
+
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again once the extracted tree is in. The second read reaches the port loads.
 # Nets that the repair changes are estimated from their global routes, the
@@ -49,7 +54,6 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-remove_fillers
 set block [ord::get_db_block]
 set nets_before [dict create]
 foreach net [$block getNets] {
@@ -181,13 +185,42 @@ proc eco_hold {} {
 # that change while its incremental route is open. In record R19 it was
 # opened after the hold repair, and the 56 nets of delay cells that the
 # legaliser then left in place never got a global route (no guide, no
-# wire), so that sign-off found them open. With the route open, the
-# resizer's buffer insertion at the ports below legalises the whole block,
-# old cells too; a moved cell's nets count as changed and are routed again.
-# In a trial on R19's base the locked legalisation that follows then moved
-# cells by 6.2 um at most, against 138 um in R19.
+# wire), so that sign-off found them open. The port buffers come before it
+# as well: inserted while it was open, after the hold repair, the resizer
+# legalised the whole block (108,469 cells, old ones too) in record R20's
+# first ECO, whose detailed route then converged far slower than R19's.
 repair_design_helper
 repair_timing_helper -setup {*}$::env(TBE_REPAIR_ARGS)
+
+# port buffers
+# Timing repair can take out the buffer between a port and its logic, which
+# the electrical rules want. Clock ports are left to the tree.
+set buffered 0
+foreach port [get_ports -quiet *] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [sta::is_clock_src [sta::get_port_pin $port]]} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master getType] eq "CORE_ANTENNACELL"} continue
+        set cell [lindex [get_lib_cells -quiet [$master getName]] 0]
+        if {$cell eq "" || ![get_property $cell is_buffer]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_2 -buffer_name port_buffer
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+        insert_buffer -load_pins $port -buffer_cell sg13g2_buf_2 -buffer_name port_buffer
+    } else {
+        continue
+    }
+    incr buffered
+}
+puts "eco: $buffered port buffers added"
+
 global_route -start_incremental
 eco_hold
 
@@ -223,35 +256,6 @@ proc upsize_buffers {} {
     return $upsized
 }
 puts "eco: [upsize_buffers] buffers upsized for their load"
-
-# port buffers
-# Timing repair can take out the buffer between a port and its logic, which
-# the electrical rules want. Clock ports are left to the tree.
-set buffered 0
-foreach port [get_ports -quiet *] {
-    set bterm [$block findBTerm [get_full_name $port]]
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [sta::is_clock_src [sta::get_port_pin $port]]} continue
-    set bare 0
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$master getType] eq "CORE_ANTENNACELL"} continue
-        set cell [lindex [get_lib_cells -quiet [$master getName]] 0]
-        if {$cell eq "" || ![get_property $cell is_buffer]} {
-            set bare 1
-        }
-    }
-    if {!$bare} continue
-    if {[$bterm getIoType] eq "INPUT"} {
-        insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_2 -buffer_name port_buffer
-    } elseif {[$bterm getIoType] eq "OUTPUT"} {
-        insert_buffer -load_pins $port -buffer_cell sg13g2_buf_2 -buffer_name port_buffer
-    } else {
-        continue
-    }
-    incr buffered
-}
-puts "eco: $buffered port buffers added"
 
 # Only new and resized cells move: the others are locked for the legaliser.
 set locked {}
