@@ -463,6 +463,15 @@ timing. Area is the cell area without macros.
      -
      - 0
      - 1.937
+   * - R20
+     - ``tbe``
+     - post-route ECO with the incremental global route opened before the hold repair, and its sign-off (SIGNOFF FAIL; no open net; lvs and levels on a partition sign-off from another folder), sign-off timing
+     - -1.193
+     - -118.1
+     - -0.155
+     -
+     - 0
+     - 1.937
 
 Records:
 
@@ -487,3 +496,4 @@ Records:
    r17-sort-pocket-trials-hold-cells
    r18-full-run-eco-legalisation
    r19-floorplan-halves-together-eco-every-endpoint
+   r20-eco-global-route-order

@@ -2,19 +2,19 @@ name,figure,value
 tbe,bench_cycles,19669
 tbe,bench_throughput_pct,73.7
 tbe,bench_wide_throughput_pct,32.28
-tbe,cell_area_um2,1.9373e+06
+tbe,cell_area_um2,1.9371e+06
 tbe,core_area_um2,6.83353e+06
 tbe,die_area_um2,6.9551e+06
-tbe,excepted_endpoints,3138
+tbe,excepted_endpoints,3136
 tbe,exceptions,15
-tbe,hold_slack_ns,-0.171407
+tbe,hold_slack_ns,-0.154719
 tbe,max_delays_ns,47.142
 tbe,period_ns,7.142
-tbe,power_mw,203.274
-tbe,setup_slack_ns,-1.492
+tbe,power_mw,173.734
+tbe,setup_slack_ns,-1.19302
 tbe,synth_cells,79280
-tbe,timed_endpoints,102724
-tbe,wire_length_um,7.98128e+06
+tbe,timed_endpoints,102723
+tbe,wire_length_um,7.98525e+06
 tbe_split,bench_cycles,19669
 tbe_split,bench_throughput_pct,73.7
 tbe_split,bench_wide_throughput_pct,32.28

@@ -10,7 +10,7 @@ IHP SG13G2 at 140 MHz, with 16 SRAM macros and an intersection splitter
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![tbe at global route in R19, cells coloured by unit](runs/img/r19_tbe_grt.png)
+![tbe after its post-route ECO in R20, cells coloured by unit](runs/img/r20_tbe_eco.png)
 
 **Status: not signed off.** The RTL is frozen at commit 8011663 with
 `SORT_WIDTH` 6; it passes its bench, coverage and mutant bars against the
@@ -29,21 +29,21 @@ stale pending row, since removed. The clock's port skew passes (0.333 ns),
 and hold misses fell to a third of R18's (-0.581 ns slow, -0.436 ns fast),
 but setup is -7.539 ns at the slow corner, in the sort unit's merge stage,
 whose cells spread along the northern lane channel so that its clock gate
-enables carry up to 0.34 pF on single-strength cells. The post-route ECO,
-whose setup repair now takes every failing endpoint (5a637ab), ran to its
-end in `make signoff` (2 hours 22 minutes) and its database was signed off
-with `--record`, giving the top's first row in `runs/signoff.csv`: setup
--1.492 ns at the slow corner (364 endpoints, an AET read path), met at the
-typical and fast corners, hold -0.057 / -0.153 / -0.171 ns (slow / typical
-/ fast, 1 to 24 endpoints). That sign-off failed `routing`, `lvs` and
-`parasitics` on 56 nets of the ECO's delay cells that its incremental global
-route never took, so they have no wire; `flow/eco.tcl` now stops if any
-net is left without a global route (a fix tried did not help, so the next
-ECO run stops there until the cause is mended). The
-own scripts ran on it (flat timing, clocks, utilisation and the strict
-antenna check fail; scan, power-down, latency and IR taps pass), so
-`make signoff` ran to its end for the first time, failing on the top's
-sign-off and the own scripts (pending row `make_signoff_time`).
+enables carry up to 0.34 pF on single-strength cells. The post-route ECO, whose setup repair takes every failing endpoint
+(5a637ab), ran to its end in `make signoff` in R19, but left 56 nets of its
+delay cells without a global route and so without a wire. In R20
+(5221600) the ECO opens the global router's incremental route before its
+hold repair and inserts the port buffers before that; its database, built
+with the recipe's command lines outside make (8 threads), has no open net:
+its sign-off passes `routing`, `parasitics`, `drc`, `ir` and `rtl` and the
+top's own LVS comparison, with setup -1.193 ns at the slow corner (319
+endpoints, met at the typical and fast corners) and hold -0.045 / -0.132 /
+-0.155 ns (slow / typical / fast, 2 to 22 endpoints), and gave the top's
+record row in `runs/signoff.csv`. The own scripts ran on it (flat timing,
+clocks, utilisation and the strict antenna check fail; scan, power-down,
+latency and IR taps pass). `make signoff` ran to its end in R19, failing
+on the top's sign-off and the own scripts (pending row
+`make_signoff_time`); it has not been run through to the end at 5221600.
 The throughput goal is not met. Figures below
 come from the builds named in the Source column; bench, coverage and mutant
 figures from the CI dry run at 4c870cc.
@@ -52,20 +52,20 @@ figures from the CI dry run at 4c870cc.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, `tbe`, sign-off | met | -1.492 ns slow (364 endpoints), +1.582 typical, +2.407 fast, after the post-route ECO with 56 nets unrouted; base before it: -7.539 slow | R19 |
-| Hold, `tbe`, sign-off | met | -0.057 ns slow, -0.153 typical, -0.171 fast, after the post-route ECO; base before it: -0.581 slow, -0.436 fast | R19 |
-| Setup and hold, flat across both levels | met | setup -1.614 ns slow, +2.390 fast; hold -0.091 ns slow, -0.199 fast; 1,514 drivers unannotated | `make check-flat-timing`, R19 |
-| Clock skew between related registers | at most 0.5 ns | 0.943 ns setup and 0.967 hold (slow), 0.664 and 0.729 (fast) | `make check-clocks`, R19 |
+| Setup, `tbe`, sign-off | met | -1.193 ns slow (319 endpoints), +1.581 typical, +2.406 fast, after the post-route ECO; base before it: -7.539 slow (R19) | R20 |
+| Hold, `tbe`, sign-off | met | -0.045 ns slow, -0.132 typical, -0.155 fast, after the post-route ECO; base before it: -0.581 slow, -0.436 fast (R19) | R20 |
+| Setup and hold, flat across both levels | met | setup -1.353 ns slow, +2.389 fast; hold -0.075 ns slow, -0.183 fast; 1,458 drivers unannotated | `make check-flat-timing`, R20 |
+| Clock skew between related registers | at most 0.5 ns | 0.924 ns setup and 0.962 hold (slow), 0.652 and 0.724 (fast) | `make check-clocks`, R20 |
 | Setup, `tbe_split`, sign-off | met | +0.013 ns slow (record pin `xs_slope[23]` to `u_pairs`), +1.949 typical, +2.981 fast | R19 |
 | Hold, `tbe_split`, sign-off | met | +0.133 ns slow, +0.076 typical, +0.025 fast | R19 |
 | Sign-off, `tbe_split` | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, record renewed (`lock` N/A in that checkout; passes in the project's own) | R19 |
-| Sign-off, `tbe` | SIGNOFF PASS | not reached: SIGNOFF FAIL after the post-route ECO on 56 unrouted nets (`routing`, `lvs`, `parasitics`) and two stale pending rows (removed), 21 checks passed, `drc`, `ir`, `grid`, `gatesim` and `levels` among them; open `slack`, `electrical`, `clocks`, `goals`; first record row | R19 |
+| Sign-off, `tbe` | SIGNOFF PASS | not reached: SIGNOFF FAIL after the post-route ECO, 23 checks passed, `routing`, `parasitics`, `drc`, `ir`, `rtl` and `gatesim` among them; `lvs` and `levels` failed on a partition sign-off copied from another build folder (see R20); open `slack`, `electrical`, `clocks`, `goals`; record row renewed | R20 |
 | Peak-workload throughput | at least 90% | 73.70% | bench `workload`, R05 |
 | Wide-band throughput | | 32.28% | bench `wide`, R05 |
-| Latency, band within sorter width | at most 30 cycles | 26 cycles | `make check-latency`, R19 |
+| Latency, band within sorter width | at most 30 cycles | 26 cycles | `make check-latency`, R20 |
 | Cells, `tbe` | about 25,000 (bar 75,000) | 78,931 at synthesis, 107,396 placed; size check passes | R10 |
 | Cells, `tbe_split` | about 6,000 (bar 18,000) | 15,205 at synthesis, 20,539 placed; size check passes | R10 |
-| Utilisation, `tbe` | 47%, outline 2:1 | core 3696.96 x 1848.42 um, derived for 47.09% from the frozen netlist's synthesis; 52.7% of it once placed and routed, with scan, trees and repair | `doc/plan.rst`, `make check-utilization`, R19 |
+| Utilisation, `tbe` | 47%, outline 2:1 | core 3696.96 x 1848.42 um, derived for 47.09% from the frozen netlist's synthesis; 52.7% of it once placed and routed, with scan, trees and repair | `doc/plan.rst`, `make check-utilization`, R20 |
 | Static IR drop | 1.2% at `tbe`, 0.4% at `tbe_split` | `tbe_split` 0.150% (VDD_SW), 0.181% (VSS); `tbe` 0.71% (VDD) and 1.12% (VSS) at five taps a rail, before the ECO (R18: 0.86% and 1.10%) | R19 |
 | Bench | every run passes | 12 of 12 | `signoff run --only bench` |
 | Coverage | 90% lines and branches | passes | `signoff run --only coverage` |
@@ -91,23 +91,23 @@ element names (R19).
 
 Open, each with its row in `signoff/pending`:
 
-- Top `routing`, `lvs`, `parasitics`: 56 nets of the post-route ECO's
-  delay cells have no wire on R19's ECO database; the ECO's incremental
-  global route never took them. `flow/eco.tcl` now stops the ECO at such
-  nets; the cause is not yet mended (a trial fix left 58).
-- Top timing: sign-off on R19's ECO database gave setup -1.492 ns at the
-  slow corner (364 endpoints, AET read paths into the merge buffer table)
-  and hold -0.057 / -0.153 / -0.171 ns (slow / typical / fast), before the
-  56 nets are routed; the base before the ECO had setup -7.539 ns in the
-  sort unit's merge stage, whose cells spread along the northern lane
+- Top timing: sign-off on R20's ECO database gave setup -1.193 ns at the
+  slow corner (319 endpoints, the scheduler's token store and AET read
+  paths) and hold -0.045 / -0.132 / -0.155 ns (slow / typical / fast) on
+  AET SRAM write-data pins; the base before the ECO had setup -7.539 ns in
+  the sort unit's merge stage, whose cells spread along the northern lane
   channel (R19).
-- Top `electrical`: 29 pins over the slew limit and 46 over the
-  capacitance limit (up to 458 fF at AET read registers) on the ECO
-  database (R19).
-- Top `clocks`: clock slew 332 ps against 150 on 11 pins at the typical
-  corner; port skew passes (0.329 ns). `make check-clocks` gives 0.943 ns of
-  setup skew and 0.967 ns of hold skew between related registers (R19).
-- Utilisation: 52.7% of the core against 47% (R19). The outline was sized
+- Top `electrical`: 29 pins over the slew limit and 49 over the
+  capacitance limit (up to 425 fF) on R20's ECO database.
+- Top `lvs` and `levels` on R20's ECO database: failed only because the
+  partition's sign-off came from another build folder whose partition GDS
+  differs in its time stamps; the top's own comparison found no open or
+  short. A run of these two checks after the partition's own sign-off is
+  reported in R20.
+- Top `clocks`: clock slew 326 ps against 150 on 11 pins at the typical
+  corner; port skew passes. `make check-clocks` gives 0.924 ns of setup
+  skew and 0.962 ns of hold skew between related registers (R20).
+- Utilisation: 52.7% of the core against 47% (R20). The outline was sized
   from the synthesised cells, and scan, reset trees, the clock tree and
   repair added 43% to them.
 - The strict antenna check fails on the partition's GDS: two SRAM address
@@ -124,7 +124,7 @@ Open, each with its row in `signoff/pending`:
   antenna repair sees them (R11). R12's top GDS is the first built with
   it; the strict check has not been run on it. On R15's base GDS it finds
   28 markers, the worst a Metal4 ratio of 290. It was not run on R16's.
-  On R19's ECO GDS: 26 Metal4 markers up to 293.0 inside the partition's
+  On R20's ECO GDS: 24 Metal4 markers up to 293.0 inside the partition's
   outline near its north-west pins, and Metal2 and Metal3 markers within
   the 220 that may stand.
 - Throughput: 73.70% against 90%. At width 6 the workload is bound by results
@@ -176,7 +176,7 @@ Open, each with its row in `signoff/pending`:
   route). In R19 it ran from an empty folder through both
   levels, both ECOs, both sign-off runs and the own scripts to its end
   (about 5 hours 25 minutes in two invocations at 11 threads), failing.
-- The own scripts ran on R19's ECO database: flat timing, clock skew,
+- The own scripts ran on R20's ECO database: flat timing, clock skew,
   utilisation and the strict antenna check (Metal4 ratios up to 293 inside
   the partition's outline near its north-west pins) fail, each on its
   pending row.
