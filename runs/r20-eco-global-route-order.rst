@@ -203,7 +203,18 @@ folder, whose partition GDS differs from the scratch checkout's in its time
 stamps. The partition's sign-off was then run on the scratch checkout's own
 GDS (``signoff run signoff/tbe_split.toml -j 8``): SIGNOFF PASS, 28 checks.
 A run of the top's ``lvs`` and ``levels`` checks alone followed into a
-folder of its own; its result is in the section below.
+folder of its own (``signoff run signoff/tbe.toml -j 11 --only
+lvs,levels``):
+
+.. code-block:: text
+
+   PASS  lvs          13 of 13 items passed, 790 s
+   PASS  levels       1 of 1 items passed, 0 s
+
+So on this database every check passes but ``slack``, ``clocks``,
+``electrical`` and ``goals``, each on its pending row; these two runs
+together are not one full sign-off run, and the full run's record row
+stands as written.
 
 Setup at the slow corner is -1.193 ns (R19: -1.492), now in the scheduler's
 token store; hold is -0.045 / -0.132 / -0.155 ns (R19: -0.057 / -0.153 /

@@ -99,11 +99,11 @@ Open, each with its row in `signoff/pending`:
   channel (R19).
 - Top `electrical`: 29 pins over the slew limit and 49 over the
   capacitance limit (up to 425 fF) on R20's ECO database.
-- Top `lvs` and `levels` on R20's ECO database: failed only because the
-  partition's sign-off came from another build folder whose partition GDS
-  differs in its time stamps; the top's own comparison found no open or
-  short. A run of these two checks after the partition's own sign-off is
-  reported in R20.
+- Top `lvs` and `levels` on R20's ECO database failed in the full run
+  only because the partition's sign-off came from another build folder
+  whose partition GDS differs in its time stamps; run again alone after the
+  partition's own sign-off (SIGNOFF PASS, 28 checks) both pass (R20). A
+  full run with both passing has not been made.
 - Top `clocks`: clock slew 326 ps against 150 on 11 pins at the typical
   corner; port skew passes. `make check-clocks` gives 0.924 ns of setup
   skew and 0.962 ns of hold skew between related registers (R20).
