@@ -284,6 +284,20 @@ def write_fences(level, path):
         out.write("\n".join(lines) + "\n")
 
 
+def north_gap():
+    """Die x span of the APB and power pins: 400 um in the middle of the north
+    edge's gap between the AET's high halves and the elastic buffer's bank
+    0, where no macro stands at the edge. The register file, the power
+    controller and the pins' buffers are placed in the open space below it;
+    in the 55 um west corridor, between two macros, the register file and
+    its 85 port nets overflowed the global route (record R12)."""
+    slots = slots_tbe()
+    aet_east = max(x + macro_size(m)[0] for m, _, x, _, _ in slots if m == SRAM_48) + HALO
+    eb_west = min(x for m, _, x, _, _ in slots if m == SRAM_64) - HALO
+    centre = MARGIN_X + (aet_east + eb_west) / 2
+    return centre - 200.0, centre + 200.0
+
+
 def pins_tbe():
     """(side, span start, span end, port patterns) along the die edge."""
     width, height = die_size("tbe")
@@ -296,10 +310,7 @@ def pins_tbe():
     return [
         ("west", middle - 150, middle + 150, "s_axis_*"),
         ("east", MARGIN_Y + channel_bottom + 20, MARGIN_Y + channel_top - 20, "m_axis_*"),
-        # APB and power pins below the northern input FIFO, in open space. At
-        # the north end of the west corridor the register file and its 85
-        # port nets overflowed the global route (record R12).
-        ("west", height - 470, height - 220, "clk_apb rst_apb_n apb_* pwr_*"),
+        ("north", *north_gap(), "clk_apb rst_apb_n apb_* pwr_*"),
         ("south", centre - 5, centre + 5, "clk_core"),
         ("south", *corridor, "rst_core_n scan_*"),
     ]

@@ -82,7 +82,7 @@ module tbe_apb (
   logic       write_ctrl;
   logic       write_power;
   logic [31:0] read_data;
-  logic        setup;
+  logic        load_response;
   logic [31:0] read_data_q;
   logic        error_q;
   logic        ready_q;
@@ -127,9 +127,11 @@ module tbe_apb (
   end
 
   // registered response
-  // the read data and error are taken in the setup phase, so no port-to-port
-  // path exists; the 10 ns budgets on both sides leave none for logic
-  assign setup = apb_psel & ~apb_penable;
+  // The read data and error are taken in the setup phase, so no port-to-port
+  // path exists; the 10 ns budgets on both sides leave none for logic. They
+  // are also taken while an access waits, since a setup phase at the edge
+  // that releases the domain's reset is not seen.
+  assign load_response = apb_psel & (~apb_penable | ~ready_q);
 
   always_ff @(posedge clk_apb or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
@@ -138,7 +140,7 @@ module tbe_apb (
       ready_q <= 1'b0;
     end else begin
       ready_q <= 1'b1;
-      if (setup) begin
+      if (load_response) begin
         read_data_q <= read_data;
         error_q <= access_error;
       end
