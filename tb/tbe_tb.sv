@@ -21,6 +21,11 @@ module tbe_tb;
   localparam logic [11:0] ADDRESS_STATUS = 12'h00c;
   localparam logic [11:0] ADDRESS_TILES = 12'h010;
   localparam logic [31:0] ID_VALUE = 32'h5442_4501;
+  localparam logic [11:0] ADDRESS_UNMAPPED = 12'h020;
+
+  localparam int FIRST_READ_ID = 0;
+  localparam int FIRST_READ_UNMAPPED = 1;
+  localparam int FIRST_WRITE_READ_ONLY = 2;
 
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -780,6 +785,31 @@ module tbe_tb;
     end
   endtask
 
+  int apb_edges_after_release = 0;
+
+  always @(posedge clk_apb)
+    apb_edges_after_release = rst_apb_n === 1'b1 ? apb_edges_after_release + 1 : 0;
+
+  // set up at the second rising edge of clk_apb after the release, while the
+  // register domain's reset synchroniser still holds it in reset
+  task automatic apb_first_access(input int kind);
+    logic [31:0] data;
+    logic        error;
+    logic [11:0] address;
+    bit          write;
+
+    write = kind == FIRST_WRITE_READ_ONLY;
+    address = kind == FIRST_READ_UNMAPPED ? ADDRESS_UNMAPPED : ADDRESS_ID;
+    @(posedge clk_apb);
+    #(APB_PERIOD_NS / 4.0);
+    if (apb_edges_after_release != 1)
+      fail($sformatf("bench: first APB access set up %0d edges after the release", apb_edges_after_release + 1));
+    apb_transfer(write, address, 32'hffff_ffff, data, error);
+    check_response(write, address, data, error, kind != FIRST_READ_ID);
+    if (kind == FIRST_READ_ID && data !== ID_VALUE)
+      fail($sformatf("first access after the APB reset read ID as 0x%08h", data));
+  endtask
+
   task automatic apb_reset_pulse();
     @(posedge clk_apb);
     #7.0;
@@ -797,6 +827,15 @@ module tbe_tb;
     join_none
   endtask
 
+  // each kind of first access after power-on runs in one test
+  function automatic int power_on_access();
+    case (test_name)
+      "reset_apb": return FIRST_READ_UNMAPPED;
+      "registers": return FIRST_WRITE_READ_ONLY;
+      default: return FIRST_READ_ID;
+    endcase
+  endfunction
+
   task automatic start_run();
     repeat (10) @(posedge clk_core);
     @(posedge clk_apb);
@@ -806,9 +845,18 @@ module tbe_tb;
     fork
       check_ready_release();
     join_none
-    @(posedge clk_core);
-    #(period_ns * 0.4);
-    rst_core_n = 1'b1;
+    fork
+      begin
+        apb_acquire();
+        apb_first_access(power_on_access());
+        apb_release();
+      end
+      begin
+        @(posedge clk_core);
+        #(period_ns * 0.4);
+        rst_core_n = 1'b1;
+      end
+    join
     wait_round_trip();
   endtask
 
@@ -948,6 +996,7 @@ module tbe_tb;
     power_off(6);
     apb_acquire();
     apb_reset_pulse();
+    apb_first_access(FIRST_READ_ID);
     begin
       logic error;
       apb_transfer(1'b0, ADDRESS_CTRL, 32'd0, data, error);
@@ -1098,6 +1147,15 @@ module tbe_tb;
   task automatic test_reset_apb();
     int first;
     int count;
+
+    for (int kind = FIRST_READ_ID; kind <= FIRST_WRITE_READ_ONLY; kind++) begin
+      apb_acquire();
+      apb_reset_pulse();
+      apb_first_access(kind);
+      apb_release();
+    end
+    wait_round_trip();
+    expect_register(ADDRESS_ID, 32'hffff_ffff, ID_VALUE, "ID after the quiet APB resets");
 
     load_case("random", first, count);
     power_on();
