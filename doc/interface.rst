@@ -147,8 +147,10 @@ Edge input
 tile arrive sorted by lower y; see :doc:`plan` for horizontal and out-of-order
 edges. ``s_axis_tready`` is low while the core domain is in reset, until the
 first configuration copy after reset has arrived, while the input FIFO is full,
-and, on the first beat of a tile, while four accepted tiles are waiting to
-start.
+and, on the first beat of a tile, while four accepted tiles wait in the input
+FIFO with none of their beats read. Ahead of those tiles, the loader's staging
+buffer and the scheduler's token buffer hold up to 16 tokens (one for each
+tile start, kept edge and tile end).
 
 Trapezoid output
 ================
@@ -182,10 +184,10 @@ Trapezoid output
    * - 127:124
      - zero
 
-Each tile ends with one end-of-tile record, whose coordinate fields are zero,
-with ``m_axis_tlast`` high. No other record carries ``tlast``. The order of
-trapezoids within a tile is free and is not specified; a checker compares each
-tile's records as a set. Tiles leave in the order they arrived.
+Each tile ends with one end-of-tile record, whose coordinate fields and
+crossed bit are zero, with ``m_axis_tlast`` high. No other record carries
+``tlast``. The order of trapezoids within a tile is free and is not specified;
+a checker compares each tile's records as a set. Tiles leave in the order they arrived.
 ``m_axis_tvalid`` is low while the core domain is in reset.
 
 Registers
@@ -221,13 +223,16 @@ read of it returns zero.
    * - 0x008
      - ``POWER``
      - RW
-     - 0 splitter request (1 on); reads the request held in the core domain
+     - 0 splitter request (1 on); reads the request held in the core domain,
+       copied back like ``STATUS``, so a write reads back within 20 core
+       cycles plus 20 APB cycles
      - 0
    * - 0x00C
      - ``STATUS``
      - RO
-     - 2:0 power state; 3 splitter on; 4 synchronised ``pwr_sw_good``; 5
-       engine busy; 6 configuration copy valid
+     - 2:0 power state; 3 splitter on (power state 4); 4 synchronised
+       ``pwr_sw_good``; 5 engine busy (accepted input not yet sent as
+       records); 6 configuration copy valid
      - 0
    * - 0x010
      - ``TILES``
@@ -235,10 +240,14 @@ read of it returns zero.
      - 15:0 tiles ended; 31:16 tiles ended with an error flag
      - 0
 
+Bits not listed read as 0 and are ignored on write.
+
 Power states: 0 off, 1 waiting for ``pwr_sw_good``, 2 reset held, 3 clamps
 held, 4 on, 5 waiting for the end of a tile, 6 off and waiting for
 ``pwr_sw_good`` to fall. ``STATUS`` and ``TILES`` are copies from the core
-domain and can be up to 10 core cycles plus 10 APB cycles old.
+domain and can be up to 10 core cycles plus 10 APB cycles old. After an APB
+reset they read 0 until the first copy, which shows the core domain as it was
+when that reset began. During a core reset they keep the last copy.
 
 Where requests meet
 ===================
@@ -261,16 +270,19 @@ Where requests meet
      - the power-down completes first; power-up starts once
        ``pwr_sw_good`` has been seen low
    * - all-angle tile while the splitter is off
-     - the tile waits, with its input held in the FIFO, until the splitter
-       is on
+     - the tile waits, with its input held in the FIFO and the loader,
+       until the splitter is on
    * - core reset alone, mid-traffic
      - tiles in progress are lost with no end-of-tile record;
        ``s_axis_tready`` and ``m_axis_tvalid`` are low during the reset;
-       the splitter is powered down and the request reads 0; registers keep
-       their values
+       the splitter is powered down and the request reads 0; the power
+       state returns to 0, from which a power-up waits until
+       ``pwr_sw_good`` is low; ``CTRL`` keeps its value and the ``TILES``
+       counts restart from 0
    * - first beat after the core reset ends
      - accepted once the first configuration copy has arrived (at most 10
-       core cycles plus 10 APB cycles), and processed as a new tile
+       core cycles plus 10 APB cycles after both resets have ended), and
+       processed as a new tile
    * - APB reset alone, mid-traffic
      - registers return to reset values, an access in progress is lost,
        tiles already accepted keep their configuration, the power state and

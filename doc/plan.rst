@@ -141,10 +141,10 @@ A normal band runs from the current sweep position ``y_cur`` to
 where the active set holds every edge with ``16 * y_start <= y_cur < 16 * y_end``.
 A band is issued only when every edge that starts at ``y_cur`` has been added,
 which is known once the next staged edge starts higher or the tile has ended.
-After the band, ``y_cur = yt``, edges that end at ``yt`` leave the set, and
-edges that start at ``yt`` join it. Where the set is empty the sweep jumps to
-the next edge's start without issuing a band, and pending cuts in the gap are
-dropped.
+After the band, ``y_cur = yt``, pending cuts at ``yt`` are removed, edges
+that end at ``yt`` leave the active set, and edges that start at ``yt`` join
+it. Where the set is empty the sweep jumps to the next edge's start without
+issuing a band, and pending cuts in the gap are dropped.
 
 Every issued band gets a slot number ``k``, counted from 0 in each tile. The
 band's sequence number on the interfaces is ``k mod 256``.
@@ -227,13 +227,13 @@ computed key (the model uses -1024).
 * In a wrong narrow band the candidates are the inverted pairs, and the
   result is a re-slice at ``Y``.
 * In a clean narrow band the candidates are the pairs that are not inverted,
-  have ``dS > 0`` and are not among the last 16 pairs predicted in the tile
+  have ``dS > 0`` and are not among the last 16 pairs chosen in the tile
   (the splitter keeps their ``uid`` pairs and clears the list at each tile
   end). The result is a prediction at ``Y`` if ``Q`` is not saturated,
-  ``Y >= yt`` and ``Y < 16 * min(y_end_a, y_end_b)``; the chosen pair then
-  enters the list. When that check fails, no other pair is tried. Leaving out
-  pairs already predicted lets each band predict a new crossing, so crossings
-  that lie close together are all cut in time.
+  ``Y >= yt`` and ``Y < 16 * min(y_end_a, y_end_b)``. The chosen pair enters
+  the list whether or not it predicts. When that check fails, no other pair
+  is tried. Leaving out pairs already chosen lets each band predict a new
+  crossing, so crossings that lie close together are all cut in time.
 * A wrong wide band is re-sliced at its midpoint,
   ``Y = yb + floor((yt - yb) / 2)``. A clean wide band predicts nothing.
 
@@ -340,7 +340,8 @@ Overflow. A tile whose active set at some band bottom exceeds 512 edges cannot
 be processed. The scheduler stops issuing bands, the loader discards the
 tile's remaining input through ``tlast``, and the tile ends with an
 end-of-tile record carrying the overflow flag. The trapezoids already sent for
-that tile are incomplete and must be discarded by the receiver.
+that tile are incomplete and must be discarded by the receiver. Which of its
+trapezoids are sent before the end-of-tile record is free.
 
 Throughput
 ==========
@@ -512,9 +513,9 @@ the reset and, two cycles later, the clamps. The request is held in the core
 domain and changes only on an APB write, so a reset of the APB domain alone
 leaves the power state as it is.
 
-In a Manhattan tile the scheduler marks every band clean when it issues it
-and the splitter is not used. An all-angle tile waits until the splitter is
-on. The power controller's outputs (``pwr_sw_en``, the clamp enable, the
+In a Manhattan tile the scheduler marks every band clean, and never crossed,
+when it issues it, and the splitter is not used. An all-angle tile waits
+until the splitter is on. The power controller's outputs (``pwr_sw_en``, the clamp enable, the
 partition's reset and its clock enable) come from registers that are left out
 of the scan chains and hold their value while ``scan_mode`` is high. The
 partition's chain is shifted with the domain on, and ``scan_shift`` holds the
@@ -597,13 +598,14 @@ columns along the data flow, with pin corridors of 55 and 40 um between them.
      - 725 um
      - input FIFO macros at the north and south edges, loader between them,
        ``s_axis_`` pins at mid height, the west part of the scheduler's fence
-       at mid height; the registers and power controller by the APB and
-       power pins on the west edge below the northern FIFO macro
+       at mid height
    * - Middle
      - about 1680 um
      - AET in four rows with a lane channel between each pair; a centre band
        of 680 um with the east part of the scheduler's fence at its west end
-       and the sort and winding units in its east part
+       and the sort and winding units in its east part; the registers and
+       power controller at the north edge of its east end, reaching into the
+       east column, below the APB and power pins
    * - East
      - 1250 um
      - ``tbe_split`` at the south edge, its ``xs_`` and ``vd_`` pins on the
@@ -633,12 +635,13 @@ northern lane channel, where its long wires give the worst setup paths
 
 SRAM pins are on the bottom edge on Metal2, and the macros block Metal1 to
 Metal4. Every macro faces a channel (R0 with its pins down, MX with its pins
-up). APB and power pins are on the west edge between the ``s_axis_`` pins
-and the northern FIFO macro, 220 to 470 um below the die's top edge. In the
-north end of the west corridor, where they were first placed, the register
-file and its port nets overflowed the global route. Clock, reset and scan
-pins are on the south edge. Signals and clocks use Metal1 to Metal5; the grid uses Metal5 and
-TopMetal1, and TopMetal2 belongs to the chip.
+up). The APB and power pins, with ``clk_apb`` and ``rst_apb_n``, are on the
+north edge over 400 um in the middle of the gap between the AET's high halves
+and the elastic buffer's upper bank, where no macro stands at the edge (x
+2262.8 to 2662.8 um on the die). The 55 um west corridor, between two macros,
+is too narrow for the register file and its 85 port nets. ``rst_core_n`` and
+the scan pins are on the south edge. Signals and clocks use Metal1 to Metal5;
+the grid uses Metal5 and TopMetal1, and TopMetal2 belongs to the chip.
 
 Placement
 ---------
