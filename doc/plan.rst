@@ -357,7 +357,14 @@ where the final bands are those whose trapezoids are sent, and the cycles run
 from the first accepted input beat to the last output beat. The peak workload
 is all-angle, has ``W`` active edges in nearly every band and a crossing in
 most of its vertex bands (the bands between consecutive vertex y, before any
-cut), and must reach 90.
+cut), and must reach 90. The bench's case ``workload`` stands for it: two
+XOR tiles, each 20,000 units high, of ``W / 2`` polygon columns of
+alternating operands, 250 units wide at a pitch of 200. The sides of each
+column zigzag 300 units either side of their centre line, in antiphase with
+the neighbouring columns, with a vertex every 150 to 260 units drawn for each
+side. Every band holds ``W`` edges, and at ``W = 6`` 724 of the 1,140 vertex
+bands (63.5%) hold a crossing. Of the draws measured it gives the lowest
+figure (record R21).
 
 The loader sustains one edge every four cycles. Its staging buffer and a
 ten-entry token buffer in the scheduler let it run up to 16 tokens ahead of

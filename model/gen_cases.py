@@ -127,53 +127,32 @@ def overlapping_strips(rng, count, x_low, pitch, y_bottom, y_top, step, groups, 
 
 # workload
 
-def crossing_pair(rng, base, lean, phase, height, period, amplitude):
-    def separation(y):
-        return amplitude * triangle_wave(y / period + phase)
-
-    rows = vertex_rows(0, height, period // 2, int(round((-phase) % 0.5 * period)))
-    left = trace(lambda y: base + lean * y - separation(y) / 2, rows)
-    right = trace(lambda y: base + lean * y + separation(y) / 2, rows)
-    left = [(x + rng.randrange(-3, 4), y) for x, y in left]
-    right = [(x + rng.randrange(-3, 4), y) for x, y in right]
-    return left, right
+def zigzag(rng, x, swing, height, low, high):
+    # drawn again until the top step also lies between low and high
+    while True:
+        rows = [0]
+        while rows[-1] < height - high:
+            rows.append(rows[-1] + rng.randint(low, high))
+        if height - rows[-1] >= low:
+            break
+    rows.append(height)
+    return [(x + swing * (index % 2), y) for index, y in enumerate(rows)]
 
 
 def workload_tile(rng, op, options):
-    height = options.workload_height
-    period = options.workload_period
-    step = options.workload_step
-    strips = options.width // 2
-    pairs = [crossing_pair(rng, 4000 + 36000 * side + rng.randrange(500), rng.uniform(-0.3, 0.3), 0.25 * side,
-                           height, period, 24) for side in range(2)]
-    zigzags = []
-    for index in range(strips):
-        offset = index / strips + rng.uniform(-0.02, 0.02)
-        base = 12000 + (24000 * index) // max(1, strips - 1)
-        lean = rng.uniform(-0.3, 0.3)
-
-        def path(y, base=base, lean=lean, offset=offset):
-            return base + lean * y + 40 * triangle_wave(y / (2 * step) + offset)
-
-        zigzags.append(trace(path, vertex_rows(0, height, step, int(offset * step) % step + 1)))
     edges = []
-    for index in range(strips):
-        operand = index % 2
-        if index < 2:
-            edges += strip(pairs[0][index], zigzags[index], operand)
-        elif strips == 3:
-            edges += strip(pairs[1][0], pairs[1][1], operand)
-        elif index < 4:
-            edges += strip(zigzags[index], pairs[1][index - 2], operand)
-        else:
-            plain = trace(lambda y, base=46000 + 3000 * index: base + 0.1 * y, vertex_rows(0, height, 4 * step, 1))
-            edges += strip(zigzags[index], plain, operand)
+    for index in range(options.width // 2):
+        swing = 2 * options.workload_swing * (1 if index % 2 == 0 else -1)
+        left = 1000 + options.workload_pitch * index - swing // 2
+        sides = [zigzag(rng, x, swing, options.workload_height, options.workload_low, options.workload_high)
+                 for x in (left, left + options.workload_column)]
+        edges += strip(sides[0], sides[1], index % 2)
     return make_tile(op, model.MODE_ALL_ANGLE, edges)
 
 
 def case_workload(rng, options):
-    return [workload_tile(rng, op, options)
-            for op in (model.OP_XOR, model.OP_OR, model.OP_AND, model.OP_ANOTB)]
+    rng = random.Random(options.workload_seed)
+    return [workload_tile(rng, model.OP_XOR, options) for _ in range(2)]
 
 
 # wide bands
@@ -623,6 +602,8 @@ def case_counts(tiles, results):
                        if band.verdict == model.VERDICT_CROSSED),
         "holding": sum(1 for result in results for band in result.final_bands if holds_crossing(band)),
         "full": sum(1 for result in results for band in result.final_bands if band.count >= result.width),
+        "vertex": sum(1 for tile in tiles for _ in vertex_bands(tile)),
+        "vertex_crossed": sum(1 for tile in tiles for band in vertex_bands(tile) if vertex_band_crossed(*band)),
     }
 
 
@@ -642,6 +623,24 @@ def holds_crossing(band):
             if top != 0 and bottom * top <= 0:
                 return True
     return False
+
+
+def input_x(edge, y):
+    return edge.x0 + Fraction((edge.x1 - edge.x0) * (y - edge.y0), edge.y1 - edge.y0)
+
+
+def vertex_bands(tile):
+    edges = slanted(tile.edges)
+    rows = sorted({y for edge in edges for y in (edge.y0, edge.y1)})
+    for bottom, top in zip(rows, rows[1:]):
+        active = [edge for edge in edges if min(edge.y0, edge.y1) <= bottom and max(edge.y0, edge.y1) >= top]
+        yield bottom, top, active
+
+
+def vertex_band_crossed(bottom, top, edges):
+    # a pair that changes order strictly inside the band shows as a falling top in bottom order
+    ends = sorted((input_x(edge, bottom), input_x(edge, top)) for edge in edges)
+    return any(left[1] > right[1] for left, right in zip(ends, ends[1:]))
 
 
 def meta_lines(counts):
@@ -679,7 +678,7 @@ def write_bands(name, results, directory):
     (directory / (name + ".bands.txt")).write_text("\n".join(lines) + "\n")
 
 
-SUMMARY = "%-10s %5s %6s %7s %6s %6s %5s %7s %7s %7s %7s %6s"
+SUMMARY = "%-10s %5s %6s %7s %6s %6s %5s %7s %7s %7s %7s %6s %6s %7s"
 
 
 def main():
@@ -690,16 +689,20 @@ def main():
     parser.add_argument("--width", type=int, default=model.SORT_WIDTH, choices=(6, 8, 10, 12))
     parser.add_argument("--lag", type=int, default=model.RESULT_LAG)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--workload-height", type=int, default=2000)
-    parser.add_argument("--workload-step", type=int, default=20)
-    parser.add_argument("--workload-period", type=int, default=20)
+    parser.add_argument("--workload-seed", type=int, default=1)
+    parser.add_argument("--workload-height", type=int, default=20000)
+    parser.add_argument("--workload-column", type=int, default=250)
+    parser.add_argument("--workload-pitch", type=int, default=200)
+    parser.add_argument("--workload-swing", type=int, default=300)
+    parser.add_argument("--workload-low", type=int, default=150)
+    parser.add_argument("--workload-high", type=int, default=260)
     parser.add_argument("--dry-run", action="store_true")
     parser.add_argument("--tiles", action="store_true")
     parser.add_argument("--bands", type=Path)
     options = parser.parse_args()
 
     print(SUMMARY % ("case", "tiles", "beats", "records", "issued", "final", "wrong", "crossed",
-                     "sum_T", "ideal%", "holding", "full"))
+                     "sum_T", "ideal%", "holding", "full", "vertex", "crossing"))
     for name in options.cases:
         rng = random.Random(options.seed * 1000 + list(CASES).index(name))
         tiles = CASES[name](rng, options)
@@ -715,7 +718,7 @@ def main():
         ideal = "%.2f" % (100.0 * counts["cost_final"] / max(1, counts["cost_issued"]))
         print(SUMMARY % (name, counts["tiles"], counts["beats"], counts["records"], counts["issued"],
                          counts["final"], counts["discarded"], counts["crossed"], counts["cost_final"],
-                         ideal, counts["holding"], counts["full"]))
+                         ideal, counts["holding"], counts["full"], counts["vertex"], counts["vertex_crossed"]))
         if options.tiles:
             for tile, result in zip(tiles, results):
                 print("  op %d mode %d edges %4d issued %4d final %4d wide %4d max %3d %s%s%s" % (
