@@ -12,9 +12,17 @@ IHP SG13G2 at 140 MHz, with 16 SRAM macros and an intersection splitter
 
 ![tbe after its post-route ECO in R20, cells coloured by unit](runs/img/r20_tbe_eco.png)
 
-**Status: not signed off.** The RTL is frozen at commit 8011663 with
-`SORT_WIDTH` 6; it passes its bench, coverage and mutant bars against the
-reference model and fits sign-off's size bar. The partition `tbe_split` is
+**Status: not signed off.** The RTL is frozen at commit 29103f9 with
+`SORT_WIDTH` 6. That commit also puts the APB and power pins on the north
+edge. The layout figures below come from R19 and R20, built from the RTL of
+8011663 with those pins on the west edge; the layout of 29103f9 (R21) is
+being built, and until its record lands no sign-off figure describes it.
+The RTL of 29103f9 takes an APB access's response also while the access
+waits, so that an access set up at the edge that releases the register
+domain's reset returns its data and error, and the bench's first accesses
+after power-on and after each APB reset check that. It passes the bench
+against the reference model (16 of 16 items at 8e4a652); its coverage and
+mutant figures are those of the CI dry run named below. The partition `tbe_split` is
 signed off: its post-route ECO database ends SIGNOFF PASS with 27 checks and
 a renewed record row (R19, flow of 5a637ab; the same figures as R18). The
 top has no sign-off pass; its first record row comes from R19. In R19 both levels were built
@@ -60,7 +68,8 @@ figures from the CI dry run at 4c870cc.
 | Hold, `tbe_split`, sign-off | met | +0.133 ns slow, +0.076 typical, +0.025 fast | R19 |
 | Sign-off, `tbe_split` | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, record renewed (`lock` N/A in that checkout; passes in the project's own) | R19 |
 | Sign-off, `tbe` | SIGNOFF PASS | not reached: SIGNOFF FAIL after the post-route ECO, 23 checks passed, `routing`, `parasitics`, `drc`, `ir`, `rtl` and `gatesim` among them; `lvs` and `levels` failed on a partition sign-off copied from another build folder (see R20); open `slack`, `electrical`, `clocks`, `goals`; record row renewed | R20 |
-| Peak-workload throughput | at least 90% | 73.70% | bench `workload`, R05 |
+| Peak-workload throughput | at least 90% | 69.17%, on a peak workload with 63.5% of its vertex bands crossed, the lowest of 20 draws | bench `workload` at 8e4a652, R21 |
+| Pin edges, `tbe` | edge input west, trapezoids east, APB and power north | APB and power pins on the north edge from 29103f9 (the layouts of R19 and R20 have them on the west edge) | `flow/floorplan.py`, `make check-floorplan` |
 | Wide-band throughput | | 32.28% | bench `wide`, R05 |
 | Latency, band within sorter width | at most 30 cycles | 26 cycles | `make check-latency`, R20 |
 | Cells, `tbe` | about 25,000 (bar 75,000) | 78,931 at synthesis, 107,396 placed; size check passes | R10 |
@@ -75,7 +84,7 @@ figures from the CI dry run at 4c870cc.
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its generated cases, the
-RTL (frozen at 8011663), the bench with twelve runs, coverage and mutants in
+RTL (frozen at 29103f9), the bench with twelve runs, coverage and mutants in
 CI, the constraints of every mode, the outline derived from the frozen
 netlist, scan in eight chains with the flush passing on the final netlists,
 the power-down simulation on the final netlists, both levels routed to GDS
@@ -127,8 +136,12 @@ Open, each with its row in `signoff/pending`:
   On R20's ECO GDS: 24 Metal4 markers up to 293.0 inside the partition's
   outline near its north-west pins, and Metal2 and Metal3 markers within
   the 220 that may stand.
-- Throughput: 73.70% against 90%. At width 6 the workload is bound by results
-  that arrive a fixed 14 bands after issue (R05).
+- Throughput: 69.17% against 90% on the peak workload (two tiles of
+  overlapping zigzag columns with every band full and 63.5% of vertex bands
+  crossed). The engine issues bands at about 95% of the band rate, and about
+  a quarter of the band cost goes to bands discarded for crossings that were
+  not predicted `RESULT_LAG` = 14 bands ahead or that follow too soon after
+  their pair first meets to be predicted at all (model counts, R21).
 - Wide-band throughput is 32.28%: ended entries are read again until a
   compaction, and each wide band waits for its last merge pass.
 - Mutant survivors, none of which changes an output. At the top (CI dry run
