@@ -22,7 +22,7 @@ waits, so that an access set up at the edge that releases the register
 domain's reset returns its data and error, and the bench's first accesses
 after power-on and after each APB reset check that. It passes the bench
 against the reference model (16 of 16 items at 8e4a652); its coverage and
-mutant figures are those of the CI dry run named below. The partition `tbe_split` is
+mutant figures are those of the CI dry run at 8e4a652 (below). The partition `tbe_split` is
 signed off: its post-route ECO database ends SIGNOFF PASS with 27 checks and
 a renewed record row (R19, flow of 5a637ab; the same figures as R18). The
 top has no sign-off pass; its first record row comes from R19. In R19 both levels were built
@@ -54,7 +54,7 @@ on the top's sign-off and the own scripts (pending row
 `make_signoff_time`); it has not been run through to the end at 5221600.
 The throughput goal is not met. Figures below
 come from the builds named in the Source column; bench, coverage and mutant
-figures from the CI dry run at 4c870cc.
+figures from the CI dry run at 8e4a652.
 
 ## Targets and results
 
@@ -78,7 +78,7 @@ figures from the CI dry run at 4c870cc.
 | Static IR drop | 1.2% at `tbe`, 0.4% at `tbe_split` | `tbe_split` 0.150% (VDD_SW), 0.181% (VSS); `tbe` 0.71% (VDD) and 1.12% (VSS) at five taps a rail, before the ECO (R18: 0.86% and 1.10%) | R19 |
 | Bench | every run passes | 12 of 12 | `signoff run --only bench` |
 | Coverage | 90% lines and branches | passes | `signoff run --only coverage` |
-| Mutants, `tbe` | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI dry run |
+| Mutants, `tbe` | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI dry run at 8e4a652 |
 | Mutants, `tbe_split` | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | R10, again in R14 |
 
 ## What is closed and what is open
@@ -145,7 +145,7 @@ Open, each with its row in `signoff/pending`:
 - Wide-band throughput is 32.28%: ended entries are read again until a
   compaction, and each wide band waits for its last merge pass.
 - Mutant survivors, none of which changes an output. At the top (CI dry run
-  at 4c870cc): the partition clock gate's test pin stuck at 1 (the
+  at 8e4a652, the same survivors as at 4c870cc): the partition clock gate's test pin stuck at 1 (the
   partition's clock then runs while it is off, which only an internal check
   could see, and the bench may not reach inside the design), bit 1 of the
   power controller's reset count inverted (the count still takes 16 and 2
@@ -180,7 +180,7 @@ Open, each with its row in `signoff/pending`:
   run's first scan count to its 8,000th, with `live_count` up to 400 and
   `count_survive` set) shows no difference in any output or in those five
   registers.
-- CI takes 29 to 45 minutes, above the 20 minutes aimed at.
+- CI takes 26 to 45 minutes, above the 20 minutes aimed at.
 - `make signoff` has not yet passed. In R13 it was stopped in the
   top's post-route ECO; in R14, with the ECO now routing once, in the
   ECO's hold repair; in R15 in the ECO's detailed route, which stalled; in
@@ -210,11 +210,9 @@ It runs the model's unit tests, the bench, coverage and mutants through
 `signoff`, the self-tests of the floorplan check, the own scripts and the
 hand-off checks, the latency measurement, both levels through placement with
 their checks, `signoff run --early` on both levels, and the floorplan check.
-On a clean clone at 5a637ab, beside the top's post-route ECO (11 threads),
-it passed in about 35 minutes (the bench with coverage and mutants 368 s,
-the top's placement 574 s with global placement on 4 threads, the
-partition's 186 s; R19); at ec1132f, beside the top's build, it passed as
-well.
+On a clean clone at 8e4a652, beside the top's build (11 threads), it passed
+in about 26 minutes (the bench with coverage and mutants 328 s, the top's
+placement 932 s, the partition's 116 s; R21).
 
 | Target | Result |
 |---|---|
