@@ -472,6 +472,24 @@ timing. Area is the cell area without macros.
      -
      - 0
      - 1.937
+   * - R21
+     - ``tbe``
+     - RTL of 29103f9, APB and power pins on the north edge, built by make signoff from an empty folder; base to detailed route, the flow's check at the final stage
+     - -8.222
+     - -2298.4
+     - -1.487
+     - 0
+     - 0
+     - 1.908
+   * - R21
+     - ``tbe``
+     - post-route ECO and its sign-off (SIGNOFF FAIL: ir; open slack, clocks, electrical, goals), sign-off timing
+     - -2.241
+     - -409.6
+     - -0.138
+     -
+     - 0
+     - 1.945
 
 Records:
 
@@ -497,3 +515,4 @@ Records:
    r18-full-run-eco-legalisation
    r19-floorplan-halves-together-eco-every-endpoint
    r20-eco-global-route-order
+   r21-apb-response-north-pins-peak-workload

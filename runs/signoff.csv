@@ -1,22 +1,22 @@
 name,figure,value
-tbe,bench_cycles,19669
-tbe,bench_throughput_pct,73.7
+tbe,bench_cycles,17271
+tbe,bench_throughput_pct,69.17
 tbe,bench_wide_throughput_pct,32.28
-tbe,cell_area_um2,1.9371e+06
+tbe,cell_area_um2,1.94535e+06
 tbe,core_area_um2,6.83353e+06
 tbe,die_area_um2,6.9551e+06
-tbe,excepted_endpoints,3136
+tbe,excepted_endpoints,3130
 tbe,exceptions,15
-tbe,hold_slack_ns,-0.154719
+tbe,hold_slack_ns,-0.137925
 tbe,max_delays_ns,47.142
 tbe,period_ns,7.142
-tbe,power_mw,173.734
-tbe,setup_slack_ns,-1.19302
-tbe,synth_cells,79280
-tbe,timed_endpoints,102723
-tbe,wire_length_um,7.98525e+06
-tbe_split,bench_cycles,19669
-tbe_split,bench_throughput_pct,73.7
+tbe,power_mw,209.472
+tbe,setup_slack_ns,-2.24135
+tbe,synth_cells,79325
+tbe,timed_endpoints,102765
+tbe,wire_length_um,7.91175e+06
+tbe_split,bench_cycles,17271
+tbe_split,bench_throughput_pct,69.17
 tbe_split,bench_wide_throughput_pct,32.28
 tbe_split,cell_area_um2,339338
 tbe_split,core_area_um2,712958
@@ -25,7 +25,7 @@ tbe_split,excepted_endpoints,0
 tbe_split,exceptions,2
 tbe_split,hold_slack_ns,0.0245
 tbe_split,period_ns,7.142
-tbe_split,power_mw,29.5535
+tbe_split,power_mw,29.996
 tbe_split,setup_slack_ns,0.01265
 tbe_split,synth_cells,15205
 tbe_split,timed_endpoints,10672

@@ -10,72 +10,51 @@ IHP SG13G2 at 140 MHz, with 16 SRAM macros and an intersection splitter
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![tbe after its post-route ECO in R20, cells coloured by unit](runs/img/r20_tbe_eco.png)
+![tbe after its post-route ECO in R21, cells coloured by unit](runs/img/r21_tbe_eco.png)
 
 **Status: not signed off.** The RTL is frozen at commit 29103f9 with
-`SORT_WIDTH` 6. That commit also puts the APB and power pins on the north
-edge. The layout figures below come from R19 and R20, built from the RTL of
-8011663 with those pins on the west edge; the layout of 29103f9 (R21) is
-being built, and until its record lands no sign-off figure describes it.
-The RTL of 29103f9 takes an APB access's response also while the access
-waits, so that an access set up at the edge that releases the register
-domain's reset returns its data and error, and the bench's first accesses
-after power-on and after each APB reset check that. It passes the bench
-against the reference model (16 of 16 items at 8e4a652); its coverage and
-mutant figures are those of the CI dry run at 8e4a652 (below). The partition `tbe_split` is
-signed off: its post-route ECO database ends SIGNOFF PASS with 27 checks and
-a renewed record row (R19, flow of 5a637ab; the same figures as R18). The
-top has no sign-off pass; its first record row comes from R19. In R19 both levels were built
-from an empty build folder with the floorplan that puts the AET's high
-halves beside the low ones and `clk_core`'s pin in the gap next to the
-partition (ec1132f), and the top's synthesis that keeps array registers'
-element names (fc847bb). Sign-off on the top's routed base, before its
-post-route ECO, passed 24 checks, among them `routing`, `lvs`, `drc`, `ir`
-(0.71% on VDD, 1.12% on VSS against 1.2%) and gate-level simulation; `rtl`
-now proves all 15,751 registers equal to the RTL and failed only on its
-stale pending row, since removed. The clock's port skew passes (0.333 ns),
-and hold misses fell to a third of R18's (-0.581 ns slow, -0.436 ns fast),
-but setup is -7.539 ns at the slow corner, in the sort unit's merge stage,
-whose cells spread along the northern lane channel so that its clock gate
-enables carry up to 0.34 pF on single-strength cells. The post-route ECO, whose setup repair takes every failing endpoint
-(5a637ab), ran to its end in `make signoff` in R19, but left 56 nets of its
-delay cells without a global route and so without a wire. In R20
-(5221600) the ECO opens the global router's incremental route before its
-hold repair and inserts the port buffers before that; its database, built
-with the recipe's command lines outside make (8 threads), has no open net:
-its sign-off passes `routing`, `parasitics`, `drc`, `ir` and `rtl` and the
-top's own LVS comparison, with setup -1.193 ns at the slow corner (319
-endpoints, met at the typical and fast corners) and hold -0.045 / -0.132 /
--0.155 ns (slow / typical / fast, 2 to 22 endpoints), and gave the top's
-record row in `runs/signoff.csv`. The own scripts ran on it (flat timing,
-clocks, utilisation and the strict antenna check fail; scan, power-down,
-latency and IR taps pass). `make signoff` ran to its end in R19, failing
-on the top's sign-off and the own scripts (pending row
-`make_signoff_time`); it has not been run through to the end at 5221600.
-The throughput goal is not met. Figures below
-come from the builds named in the Source column; bench, coverage and mutant
-figures from the CI dry run at 8e4a652.
+`SORT_WIDTH` 6. Its register file takes an APB access's response also while
+the access waits, so that an access set up at the edge that releases the
+register domain's reset returns its data and error; the bench's first
+accesses after power-on and after each APB reset check that. The APB and
+power pins are on the north edge. Both levels were built from an empty
+build folder at 29103f9 by `make -j2 signoff NUM_CORES=11
+SIGNOFF_ARGS=--record` in R21, which ran to its end in about four hours.
+
+The partition `tbe_split` is signed off: SIGNOFF PASS with 27 checks after
+its post-route ECO, record row renewed (R21, the same figures as R19). The
+top is not: after its post-route ECO its sign-off passes 24 checks, among
+them `routing`, `lvs`, `drc`, `levels`, `rtl`, `equiv` and gate-level
+simulation, and fails `ir` (VSS 1.227% against 1.2% with the peak
+workload's activity). Open on their pending rows are setup at the slow
+corner (-2.241 ns, 408 endpoints in the sort unit's merge queues, whose
+cells spread along the northern lane channel), hold on AET SRAM write-data
+pins (-0.109 / -0.138 / -0.128 ns), clock slew in the AET's gated subtrees
+(476 ps on 63 pins), 18 slew and 29 capacitance pins, and the throughput
+goal (69.17% against 90). Figures below come from the builds named in the
+Source column, layout figures from R21 at 29103f9 unless named otherwise;
+bench, coverage and mutant figures from the CI dry run at 8e4a652.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, `tbe`, sign-off | met | -1.193 ns slow (319 endpoints), +1.581 typical, +2.406 fast, after the post-route ECO; base before it: -7.539 slow (R19) | R20 |
-| Hold, `tbe`, sign-off | met | -0.045 ns slow, -0.132 typical, -0.155 fast, after the post-route ECO; base before it: -0.581 slow, -0.436 fast (R19) | R20 |
-| Setup and hold, flat across both levels | met | setup -1.353 ns slow, +2.389 fast; hold -0.075 ns slow, -0.183 fast; 1,458 drivers unannotated | `make check-flat-timing`, R20 |
-| Clock skew between related registers | at most 0.5 ns | 0.924 ns setup and 0.962 hold (slow), 0.652 and 0.724 (fast) | `make check-clocks`, R20 |
-| Setup, `tbe_split`, sign-off | met | +0.013 ns slow (record pin `xs_slope[23]` to `u_pairs`), +1.949 typical, +2.981 fast | R19 |
-| Hold, `tbe_split`, sign-off | met | +0.133 ns slow, +0.076 typical, +0.025 fast | R19 |
-| Sign-off, `tbe_split` | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, record renewed (`lock` N/A in that checkout; passes in the project's own) | R19 |
-| Sign-off, `tbe` | SIGNOFF PASS | not reached: SIGNOFF FAIL after the post-route ECO, 23 checks passed, `routing`, `parasitics`, `drc`, `ir`, `rtl` and `gatesim` among them; `lvs` and `levels` failed on a partition sign-off copied from another build folder (see R20); open `slack`, `electrical`, `clocks`, `goals`; record row renewed | R20 |
+| Setup, `tbe`, sign-off | met | -2.241 ns slow (408 endpoints), +1.375 typical, +2.425 fast, after the post-route ECO; base before it: -9.581 slow on sign-off's extraction | R21 |
+| Hold, `tbe`, sign-off | met | -0.109 ns slow, -0.138 typical, -0.128 fast, after the post-route ECO; base before it: -1.699 slow, -0.587 fast | R21 |
+| Setup and hold, flat across both levels | met | setup -2.432 ns slow, +2.405 fast; hold -0.134 ns slow, -0.148 fast | `make check-flat-timing`, R21 |
+| Clock skew between related registers | at most 0.5 ns | 2.351 ns setup and 2.355 hold (slow), 0.803 and 0.803 (fast), in the AET | `make check-clocks`, R21 |
+| Setup, `tbe_split`, sign-off | met | +0.013 ns slow (record pin `xs_slope[23]` to `u_pairs`), +1.949 typical, +2.981 fast | R21 |
+| Hold, `tbe_split`, sign-off | met | +0.133 ns slow, +0.076 typical, +0.025 fast | R21 |
+| Sign-off, `tbe_split` | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, record renewed (`lock` N/A in that checkout; passes in the project's own) | R21 |
+| Sign-off, `tbe` | SIGNOFF PASS | not reached: SIGNOFF FAIL after the post-route ECO, 24 checks passed; failed `ir`; open `slack`, `electrical`, `clocks`, `goals`; record row renewed | R21 |
 | Peak-workload throughput | at least 90% | 69.17%, on a peak workload with 63.5% of its vertex bands crossed, the lowest of 20 draws | bench `workload` at 8e4a652, R21 |
-| Pin edges, `tbe` | edge input west, trapezoids east, APB and power north | APB and power pins on the north edge from 29103f9 (the layouts of R19 and R20 have them on the west edge) | `flow/floorplan.py`, `make check-floorplan` |
+| Pin edges, `tbe` | edge input west, trapezoids east, APB and power north | as specified; the floorplan check passes on the placed database | `make check-floorplan`, R21 |
 | Wide-band throughput | | 32.28% | bench `wide`, R05 |
-| Latency, band within sorter width | at most 30 cycles | 26 cycles | `make check-latency`, R20 |
-| Cells, `tbe` | about 25,000 (bar 75,000) | 78,931 at synthesis, 107,396 placed; size check passes | R10 |
+| Latency, band within sorter width | at most 30 cycles | 26 cycles | `make check-latency`, R21 |
+| Cells, `tbe` | about 25,000 (bar 75,000) | 79,325 at synthesis (R21), 107,396 placed (R10); size check passes | R21 |
 | Cells, `tbe_split` | about 6,000 (bar 18,000) | 15,205 at synthesis, 20,539 placed; size check passes | R10 |
-| Utilisation, `tbe` | 47%, outline 2:1 | core 3696.96 x 1848.42 um, derived for 47.09% from the frozen netlist's synthesis; 52.7% of it once placed and routed, with scan, trees and repair | `doc/plan.rst`, `make check-utilization`, R20 |
-| Static IR drop | 1.2% at `tbe`, 0.4% at `tbe_split` | `tbe_split` 0.150% (VDD_SW), 0.181% (VSS); `tbe` 0.71% (VDD) and 1.12% (VSS) at five taps a rail, before the ECO (R18: 0.86% and 1.10%) | R19 |
+| Utilisation, `tbe` | 47%, outline 2:1 | core 3696.96 x 1848.42 um, derived for 47.09% from the synthesis of 8011663; 52.8% of it once placed and routed, with scan, trees and repair | `doc/plan.rst`, `make check-utilization`, R21 |
+| Static IR drop | 1.2% at `tbe`, 0.4% at `tbe_split` | `tbe_split` 0.152% (VDD_SW), 0.181% (VSS); `tbe` 0.875% (VDD) and 1.227% (VSS, over) at five taps a rail, 209.5 mW with the peak workload's activity | R21 |
 | Bench | every run passes | 12 of 12 | `signoff run --only bench` |
 | Coverage | 90% lines and branches | passes | `signoff run --only coverage` |
 | Mutants, `tbe` | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI dry run at 8e4a652 |
@@ -85,57 +64,50 @@ figures from the CI dry run at 8e4a652.
 
 Closed: the specification, the reference model and its generated cases, the
 RTL (frozen at 29103f9), the bench with twelve runs, coverage and mutants in
-CI, the constraints of every mode, the outline derived from the frozen
-netlist, scan in eight chains with the flush passing on the final netlists,
-the power-down simulation on the final netlists, both levels routed to GDS
-from an empty build folder, the partition's sign-off (SIGNOFF PASS after its
-post-route ECO), the top's structure, crossings, equivalence, gate-level
-simulation, antenna, power, placement, grid and constraint checks, the
-top's static drop within its share, the size bar, the latency bound,
-the own sign-off scripts with their self-tests, and the hand-off and
-sign-off targets. The top's DRC with the kit's main rules, LVS and
-`routing` pass on R19's base layout, and its `rtl` check proves every
-register equal to the RTL since the top's synthesis keeps array registers'
-element names (R19).
+CI, the constraints of every mode, the outline, the pin edges, scan in eight
+chains with the flush passing on the final netlists, the power-down
+simulation on the final netlists, both levels routed to GDS from an empty
+build folder by `make signoff`, the partition's sign-off (SIGNOFF PASS
+after its post-route ECO), and on the top's ECO database `routing`, `lvs`,
+`drc` with the kit's main rules, `levels`, `rtl` (every register proved
+equal to the RTL), `equiv`, structure, crossings, gate-level simulation,
+antenna, power, placement, grid and constraint checks, the size bar, the
+latency bound, the own sign-off scripts with their self-tests, and the
+hand-off and sign-off targets (R21).
 
 Open, each with its row in `signoff/pending`:
 
-- Top timing: sign-off on R20's ECO database gave setup -1.193 ns at the
-  slow corner (319 endpoints, the scheduler's token store and AET read
-  paths) and hold -0.045 / -0.132 / -0.155 ns (slow / typical / fast) on
-  AET SRAM write-data pins; the base before the ECO had setup -7.539 ns in
-  the sort unit's merge stage, whose cells spread along the northern lane
-  channel (R19).
-- Top `electrical`: 29 pins over the slew limit and 49 over the
-  capacitance limit (up to 425 fF) on R20's ECO database.
-- Top `lvs` and `levels` on R20's ECO database failed in the full run
-  only because the partition's sign-off came from another build folder
-  whose partition GDS differs in its time stamps; run again alone after the
-  partition's own sign-off (SIGNOFF PASS, 28 checks) both pass (R20). A
-  full run with both passing has not been made.
-- Top `clocks`: clock slew 326 ps against 150 on 11 pins at the typical
-  corner; port skew passes. `make check-clocks` gives 0.924 ns of setup
-  skew and 0.962 ns of hold skew between related registers (R20).
-- Utilisation: 52.7% of the core against 47% (R20). The outline was sized
+- Top timing: setup -2.241 ns at the slow corner (408 endpoints in the
+  sort unit's merge queues, whose cells spread along the northern lane
+  channel; met at the typical and fast corners) and hold -0.109 / -0.138 /
+  -0.128 ns (slow / typical / fast, 4 to 9 endpoints) on AET SRAM
+  write-data pins, after one ECO round; the ECO held back 13 hold endpoints
+  in the merge queues for their setup slack (R21). R20's layout, with the
+  APB pins on the west edge, had -1.193 ns in the scheduler's token store.
+- Top `ir`: VSS 1.227% against 1.2% at the partition's centre, with the
+  activity of the peak workload (209.5 mW, 21% above R20's on the former
+  workload); VDD 0.875% (R21).
+- Top `electrical`: 18 pins over the slew limit (up to 4.24 ns on an AET
+  SRAM enable register) and 29 over the capacitance limit (up to 428 fF on
+  AET write-data registers and one cloned clock gate) at the slow corner
+  (R21).
+- Top `clocks`: clock slew 476 ps against 150 on 63 pins at the typical
+  corner, on leaf nets under the AET's cloned clock gates; port skew
+  passes. `make check-clocks` gives 2.351 ns of setup skew and 2.355 ns of
+  hold skew between related AET registers under different cloned gates
+  (R21; R20: 0.924 and 0.962).
+- Flat timing across both levels: setup -2.432 ns slow, hold -0.134 ns
+  slow and -0.148 ns fast (R21).
+- Utilisation: 52.8% of the core against 47% (R21). The outline was sized
   from the synthesised cells, and scan, reset trees, the clock tree and
   repair added 43% to them.
-- The strict antenna check fails on the partition's GDS: two SRAM address
-  nets reach a Metal4 ratio of 248 against 200, counting the macro's own
-  lower metal, which the router's abstract does not see. On the top's GDS it
-  finds 96 markers, the worst a Metal4 ratio of 874 and a Metal3 ratio of
-  781 inside the partition's outline near its west edge, where its input
-  pins lie, and Metal2 up to 267
-  at an input FIFO SRAM.
-  The partition's input pins at the top carried no diodes (those beside the
-  pins crowded the corridor west of the partition and left global route
-  with overflow), and its abstract had no antenna values. The abstract now
-  carries the gate and diffusion area behind each pin, so that the top's
-  antenna repair sees them (R11). R12's top GDS is the first built with
-  it; the strict check has not been run on it. On R15's base GDS it finds
-  28 markers, the worst a Metal4 ratio of 290. It was not run on R16's.
-  On R20's ECO GDS: 24 Metal4 markers up to 293.0 inside the partition's
-  outline near its north-west pins, and Metal2 and Metal3 markers within
-  the 220 that may stand.
+- The strict antenna check on R21's top GDS had not ended when this was
+  written. On R20's ECO GDS it found 24 Metal4 markers up to a ratio of
+  293.0 against 200 inside the partition's outline near its north-west
+  pins, and Metal2 and Metal3 markers within the 220 that may stand. The
+  partition's own GDS has two SRAM address nets at a Metal4 ratio of 248,
+  counting the macro's own lower metal, which the router's abstract does
+  not see.
 - Throughput: 69.17% against 90% on the peak workload (two tiles of
   overlapping zigzag columns with every band full and 63.5% of vertex bands
   crossed). The engine issues bands at about 95% of the band rate, and about
@@ -181,18 +153,14 @@ Open, each with its row in `signoff/pending`:
   `count_survive` set) shows no difference in any output or in those five
   registers.
 - CI takes 26 to 45 minutes, above the 20 minutes aimed at.
-- `make signoff` has not yet passed. In R13 it was stopped in the
-  top's post-route ECO; in R14, with the ECO now routing once, in the
-  ECO's hold repair; in R15 in the ECO's detailed route, which stalled; in
-  R16 in the ECO's hold repair again; in R17 the top's rebuild stopped at
-  its global route; in R18 in the top's ECO (legalisation, then its global
-  route). In R19 it ran from an empty folder through both
-  levels, both ECOs, both sign-off runs and the own scripts to its end
-  (about 5 hours 25 minutes in two invocations at 11 threads), failing.
-- The own scripts ran on R20's ECO database: flat timing, clock skew,
-  utilisation and the strict antenna check (Metal4 ratios up to 293 inside
-  the partition's outline near its north-west pins) fail, each on its
-  pending row.
+- `make signoff` has not passed. In R21 it ran from an empty folder at
+  29103f9 through both levels, both ECOs, both sign-off runs and the own
+  scripts to its end, in one invocation of about four hours at 11 threads,
+  failing on the top's sign-off and the own scripts. In R13 to R18 it was
+  stopped before its end, and in R19 it took about 5 hours 25 minutes.
+- The own scripts ran on R21's ECO database in that run: flat timing,
+  clock skew and utilisation fail, each on its pending row; latency, scan
+  flush, power-down and IR taps pass.
 
 ## Building and testing
 
