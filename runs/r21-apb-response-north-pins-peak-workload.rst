@@ -49,8 +49,10 @@ edge (die x 2262.8 to 2662.8 um); in R12 they stood in the 55 um west
 corridor between the northern FIFO macro and the AET, where the register
 file and its port nets overflowed the global route. The floorplan check's
 rules for ``apb_``, ``pwr_``, ``clk_apb`` and ``rst_apb_n`` are back at
-north. The placer put the register file and the power controller right
-below the pins, and the top's global route ended with no overflow:
+north. The placer put the register file and the power controller below the
+pins (in the ECO's final database 457 of their 460 cells lie above die y
+1650 um between x 2150 and 2700 um), and the top's global route ended
+with no overflow:
 
 .. code-block:: text
 
@@ -241,3 +243,36 @@ lie under different cloned clock gates of the AET
 (``u_aet/_10182__copy2``, ``_10178__copy4``, ``_10183__copy2``). Why the
 AET's subtrees differ from R20's was not read further. ``--record``
 renewed both rows of ``runs/signoff.csv``.
+
+The own scripts
+---------------
+
+``make check-scripts`` ran beside the top's sign-off; make ended at 00:47,
+4 hours after its start, failing on the top's sign-off and these scripts:
+
+.. code-block:: text
+
+   LATENCY worst 26 cycles band 34 tile all_angle_or y 7568-7712 limit 30 PASS
+   UTILIZATION core 52.8 pct limit 47.0 FAIL
+   CLOCKS slow clk_core skew setup worst 2.351 ns launch u_aet/rd_tag\[12\]$_DFFE_PP_/CLK capture u_aet/slot_entry\[1\]\[60\]$_DFFE_PP_/CLK limit 0.500 FAIL
+   CLOCKS fast clk_core skew setup worst 0.803 ns ... limit 0.500 FAIL
+   FLAT func_on slow setup wns -2.432 ns tns -498.590 ns FAIL
+   FLAT func_on fast hold wns -0.148 ns tns -1.238 ns FAIL
+   SCAN PASS
+   POWER unknowns 0 cycles 3939 PASS
+   TAPS PASS
+   ANTENNA Ant.b_Metal2 limit 200 markers 6 worst 209.5 NOTE
+   ANTENNA Ant.b_Metal3 limit 200 markers 2 worst 203.5 NOTE
+   ANTENNA Ant.b_Metal4 limit 200 markers 30 worst 301.3 FAIL
+
+Of the 30 Metal4 markers, 14 lie inside the partition's outline, 14 at the
+pin edges of the elastic buffer's SRAMs (die x about 3300 um) and 2 at the
+southern input FIFO; R20 had 24, all at the partition's north-west pins.
+The klayout run took 3,065 s on one thread.
+
+A run of ``ir`` alone with the renewed pending rows (``--only ir``) gave
+``open: ir``, so the new row ``tbe:ir`` matches the failure.
+
+Not done: no second ECO round, no fence for the sort merge stage, and no
+reading of why the AET's gated clock subtrees have more slew and skew than
+in R20.

@@ -101,10 +101,10 @@ Open, each with its row in `signoff/pending`:
 - Utilisation: 52.8% of the core against 47% (R21). The outline was sized
   from the synthesised cells, and scan, reset trees, the clock tree and
   repair added 43% to them.
-- The strict antenna check on R21's top GDS had not ended when this was
-  written. On R20's ECO GDS it found 24 Metal4 markers up to a ratio of
-  293.0 against 200 inside the partition's outline near its north-west
-  pins, and Metal2 and Metal3 markers within the 220 that may stand. The
+- The strict antenna check on R21's top GDS finds 30 Metal4 markers up
+  to a ratio of 301.3 against 200: 14 inside the partition's outline, 14 at
+  the elastic buffer's SRAM pin edges and 2 at the southern input FIFO;
+  Metal2 and Metal3 markers stay within the 220 that may stand. The
   partition's own GDS has two SRAM address nets at a Metal4 ratio of 248,
   counting the macro's own lower metal, which the router's abstract does
   not see.
@@ -159,8 +159,8 @@ Open, each with its row in `signoff/pending`:
   failing on the top's sign-off and the own scripts. In R13 to R18 it was
   stopped before its end, and in R19 it took about 5 hours 25 minutes.
 - The own scripts ran on R21's ECO database in that run: flat timing,
-  clock skew and utilisation fail, each on its pending row; latency, scan
-  flush, power-down and IR taps pass.
+  clock skew, utilisation and the strict antenna check fail, each on its
+  pending row; latency, scan flush, power-down and IR taps pass.
 
 ## Building and testing
 
