@@ -137,7 +137,7 @@ levels, both ECOs, both sign-off runs and the own scripts:
    * - top ECO (3,983 s at 11 threads) and its final stage
      - 23:52
    * - top sign-off and own scripts
-     - about 00:45
+     - 00:47
 
 The partition's ECO and sign-off gave R19's figures to the digit: SIGNOFF
 PASS with 27 checks, setup +0.01265 / +1.9486 / +2.9809 ns and hold
