@@ -139,7 +139,8 @@ def zigzag(rng, x, swing, height, low, high):
     return [(x + swing * (index % 2), y) for index, y in enumerate(rows)]
 
 
-def workload_tile(rng, op, options):
+def workload_sides(rng, options):
+    # each side draws its own vertex rows and zigzags by the swing either side of its line
     edges = []
     for index in range(options.width // 2):
         swing = 2 * options.workload_swing * (1 if index % 2 == 0 else -1)
@@ -147,7 +148,41 @@ def workload_tile(rng, op, options):
         sides = [zigzag(rng, x, swing, options.workload_height, options.workload_low, options.workload_high)
                  for x in (left, left + options.workload_column)]
         edges += strip(sides[0], sides[1], index % 2)
-    return make_tile(op, model.MODE_ALL_ANGLE, edges)
+    return edges
+
+
+def column_rows(rng, options):
+    # y = 0, a first row up to workload_high above it, then a row every workload_low to workload_high
+    rows = [0, rng.randint(1, options.workload_high)]
+    while True:
+        row = rows[-1] + rng.randint(options.workload_low, options.workload_high)
+        if row >= options.workload_height:
+            break
+        rows.append(row)
+    return rows + [options.workload_height]
+
+
+def workload_columns(rng, options):
+    # both sides of a column share its rows; at row i column c moves by the shift to the right when
+    # i + c is odd and to the left when it is even, each vertex with its own jitter in x
+    edges = []
+    for index in range(options.width // 2):
+        left = 1000 + options.workload_pitch * index
+        sides = ([], [])
+        for row, y in enumerate(column_rows(rng, options)):
+            shift = options.workload_shift if (row + index) % 2 else -options.workload_shift
+            for side, x in enumerate((left, left + options.workload_column)):
+                jitter = rng.randint(-options.workload_jitter, options.workload_jitter)
+                sides[side].append((x + shift + jitter, y))
+        edges += strip(sides[0], sides[1], index % 2)
+    return edges
+
+
+WORKLOADS = {"columns": workload_columns, "sides": workload_sides}
+
+
+def workload_tile(rng, op, options):
+    return make_tile(op, model.MODE_ALL_ANGLE, WORKLOADS[options.workload_family](rng, options))
 
 
 def case_workload(rng, options):
@@ -689,11 +724,14 @@ def main():
     parser.add_argument("--width", type=int, default=model.SORT_WIDTH, choices=(6, 8, 10, 12))
     parser.add_argument("--lag", type=int, default=model.RESULT_LAG)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--workload-seed", type=int, default=1)
+    parser.add_argument("--workload-family", choices=sorted(WORKLOADS), default="columns")
+    parser.add_argument("--workload-seed", type=int, default=134)
     parser.add_argument("--workload-height", type=int, default=20000)
     parser.add_argument("--workload-column", type=int, default=250)
     parser.add_argument("--workload-pitch", type=int, default=200)
     parser.add_argument("--workload-swing", type=int, default=300)
+    parser.add_argument("--workload-shift", type=int, default=300)
+    parser.add_argument("--workload-jitter", type=int, default=20)
     parser.add_argument("--workload-low", type=int, default=150)
     parser.add_argument("--workload-high", type=int, default=260)
     parser.add_argument("--dry-run", action="store_true")
