@@ -306,5 +306,6 @@ clean-flow:
 
 # post-route ECO, own sign-off scripts and the hand-off set
 include flow/eco.mk
+include flow/eco2.mk
 include scripts/checks.mk
 include flow/handoff.mk

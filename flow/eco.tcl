@@ -34,8 +34,18 @@ remove_fillers
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again once the extracted tree is in. The second read reaches the port loads.
 # Nets that the repair changes are estimated from their global routes, the
-# others keep the extracted figures.
-estimate_parasitics -global_routing
+# others keep the extracted figures. An earlier round's database holds
+# global routes that miss pins of nets which that round changed: on record
+# R21's first-round database, setup repair stopped with RSZ-0074 ("found
+# route to 7 pins, expected 8"), and the global router takes nets with
+# wires as routed, so it can't route them afresh. A later round estimates
+# the nets that it changes from their placement.
+set later_round [expr {$::env(ECO_BASE) ne "base"}]
+if {$later_round} {
+    estimate_parasitics -placement
+} else {
+    estimate_parasitics -global_routing
+}
 read_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(TBE_SDC)
@@ -98,7 +108,8 @@ proc hold_failures {margin} {
 # with a location stopped with a floating point exception in the legaliser's
 # pointOffMacro on R16's top (record R17). The timer follows the database's
 # changes; the new nets have no parasitics, and the load's old net keeps
-# those of its extraction.
+# those of its extraction. Names carry the round's variant, so that a second
+# round's cells don't take the first round's names.
 proc insert_hold_cell {term master_name} {
     set block [ord::get_db_block]
     set net [$term getNet]
@@ -107,8 +118,8 @@ proc insert_hold_cell {term master_name} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set index [incr ::hold_index]
     set master [[ord::get_db] findMaster $master_name]
-    set cell [odb::dbInst_create $block $master eco_hold_$index]
-    set out [odb::dbNet_create $block eco_hold_net_$index]
+    set cell [odb::dbInst_create $block $master $::env(FLOW_VARIANT)_hold_$index]
+    set out [odb::dbNet_create $block $::env(FLOW_VARIANT)_hold_net_$index]
     $term disconnect
     $term connect $out
     [$cell findITerm A] connect $net
@@ -221,7 +232,13 @@ foreach port [get_ports -quiet *] {
 }
 puts "eco: $buffered port buffers added"
 
-global_route -start_incremental
+# A later round's repair estimates from placement and routes nothing, so
+# the nets that it made before the incremental route opens would get no
+# global route from it (28 nets on R21's first-round database). That round
+# routes its unwired nets after the changes instead (below).
+if {!$later_round} {
+    global_route -start_incremental
+}
 eco_hold
 
 # Buffers still over their capacitance limit on the extraction. Repair keeps
@@ -334,16 +351,22 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $masters_before] + $added - [llength [$block getInsts]]}]
 puts "eco: $added cells added, $removed removed, $resized resized, $rewired of\
       [llength $signal_nets] nets changed, [expr {$reroute_all ? "every net" : "those nets"}] to route again"
-global_route -end_incremental
-# Every signal net with two pins or more must have a global route now. In
-# record R19 the incremental route, opened after the hold repair, left 56
-# nets of delay cells without one, and sign-off found them open; the check
-# stops the ECO on such nets (it counted 56 on R19's database).
+# The global router takes a net with wires as routed, so that a full
+# global route of a later round routes only the nets whose wires went above.
+if {$later_round} {
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+} else {
+    global_route -end_incremental
+}
+# Every signal net with two pins or more must have wires or a global route
+# now. In record R19 the incremental route, opened after the hold repair,
+# left 56 nets of delay cells without one, and sign-off found them open; the
+# check stops the ECO on such nets (it counted 56 on R19's database).
 set unrouted {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[llength [$net getGuides]] == 0} {
+    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
         lappend unrouted [$net getName]
     }
 }
