@@ -359,12 +359,18 @@ is all-angle, has ``W`` active edges in nearly every band and a crossing in
 most of its vertex bands (the bands between consecutive vertex y, before any
 cut), and must reach 90. The bench's case ``workload`` stands for it: two
 XOR tiles, each 20,000 units high, of ``W / 2`` polygon columns of
-alternating operands, 250 units wide at a pitch of 200. The sides of each
-column zigzag 300 units either side of their centre line, in antiphase with
-the neighbouring columns, with a vertex every 150 to 260 units drawn for each
-side. Every band holds ``W`` edges, and at ``W = 6`` 724 of the 1,140 vertex
-bands (63.5%) hold a crossing. Of the draws measured it gives the lowest
-figure (record R21).
+alternating operands, 250 units wide at a pitch of 200. Each column draws
+its own vertex rows, a first one 1 to 260 units above y = 0 and then one
+every 150 to 260 units, and both of its sides have a vertex at each row. At
+row ``i`` column ``c`` stands 300 units right of its place when ``i + c``
+is odd and 300 units left of it when ``i + c`` is even, in antiphase with
+its neighbours, each vertex with its own jitter of -20 to +20 units in x.
+Every band holds ``W`` edges, and at ``W = 6`` 408 of its 582 vertex bands
+(70.1%) hold a crossing. The case is the lowest of 800 draws of this
+family at ``W = 6``, 200 for each shift of 150, 200, 250 and 300 units,
+which gave 64.35 to 68.96%; columns whose two sides draw their own rows
+gave 68.76 to 71.11% over 200 draws (record R22). The figure is the lowest
+measured, not a bound on peak workloads.
 
 The loader sustains one edge every four cycles. Its staging buffer and a
 ten-entry token buffer in the scheduler let it run up to 16 tokens ahead of

@@ -31,7 +31,7 @@ corner (-2.241 ns, 408 endpoints in the sort unit's merge queues, whose
 cells spread along the northern lane channel), hold on AET SRAM write-data
 pins (-0.109 / -0.138 / -0.128 ns), clock slew in the AET's gated subtrees
 (476 ps on 63 pins), 18 slew and 29 capacitance pins, and the throughput
-goal (69.17% against 90). Figures below come from the builds named in the
+goal (64.35% against 90). Figures below come from the builds named in the
 Source column, layout figures from R21 at 29103f9 unless named otherwise;
 bench, coverage and mutant figures from the CI dry run at 8e4a652.
 
@@ -47,7 +47,7 @@ bench, coverage and mutant figures from the CI dry run at 8e4a652.
 | Hold, `tbe_split`, sign-off | met | +0.133 ns slow, +0.076 typical, +0.025 fast | R21 |
 | Sign-off, `tbe_split` | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, record renewed (`lock` N/A in that checkout; passes in the project's own) | R21 |
 | Sign-off, `tbe` | SIGNOFF PASS | not reached: SIGNOFF FAIL after the post-route ECO, 24 checks passed; failed `ir`; open `slack`, `electrical`, `clocks`, `goals`; record row renewed | R21 |
-| Peak-workload throughput | at least 90% | 69.17%, on a peak workload with 63.5% of its vertex bands crossed, the lowest of 20 draws | bench `workload` at 8e4a652, R21 |
+| Peak-workload throughput | at least 90% | 64.35%, on a peak workload of columns moving in antiphase with 70.1% of its vertex bands crossed, the lowest of 800 draws (64.35 to 68.96%); the lowest measured, not a bound | bench `workload` at 7ccf7d4, R22 |
 | Pin edges, `tbe` | edge input west, trapezoids east, APB and power north | as specified; the floorplan check passes on the placed database | `make check-floorplan`, R21 |
 | Wide-band throughput | | 32.28% | bench `wide`, R05 |
 | Latency, band within sorter width | at most 30 cycles | 26 cycles | `make check-latency`, R21 |
@@ -108,12 +108,14 @@ Open, each with its row in `signoff/pending`:
   partition's own GDS has two SRAM address nets at a Metal4 ratio of 248,
   counting the macro's own lower metal, which the router's abstract does
   not see.
-- Throughput: 69.17% against 90% on the peak workload (two tiles of
-  overlapping zigzag columns with every band full and 63.5% of vertex bands
-  crossed). The engine issues bands at about 95% of the band rate, and about
-  a quarter of the band cost goes to bands discarded for crossings that were
-  not predicted `RESULT_LAG` = 14 bands ahead or that follow too soon after
-  their pair first meets to be predicted at all (model counts, R21).
+- Throughput: 64.35% against 90% on the peak workload (two tiles of
+  polygon columns that move left and right in antiphase with their
+  neighbours, every band full and 70.1% of vertex bands crossed), the
+  lowest of 800 draws of that family; it is the lowest figure measured, not
+  a bound. In that case the engine issues bands in 92% of the cycles, and
+  30% of the issued band cost goes to bands discarded for crossings that
+  were not predicted `RESULT_LAG` = 14 bands ahead or that follow too soon
+  after their pair first meets to be predicted at all (model counts, R22).
 - Wide-band throughput is 32.28%: ended entries are read again until a
   compaction, and each wide band waits for its last merge pass.
 - Mutant survivors, none of which changes an output. At the top (CI dry run
@@ -193,6 +195,7 @@ placement 932 s, the partition's 116 s; R21).
 | `make check-scripts` | the own scripts: latency, utilisation, clocks, flat timing, scan flush, power-down, IR taps against the floorplan, strict antenna check of the top's GDS |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
+| `python3 model/workload_draws.py --bench BIN ...` | draws of the peak-workload family run through the bench binary that `signoff run signoff/tbe.toml --only bench` builds; one CSV row a draw (`runs/r22-workload-draws*.csv`) |
 
 `build/` is where every result goes; make it a link to a cache folder
 before a long run.
