@@ -490,6 +490,15 @@ timing. Area is the cell area without macros.
      -
      - 0
      - 1.945
+   * - R22
+     - both
+     - peak workload of columns in antiphase (lowest of 800 draws 64.35%); both levels built again by make signoff from an empty folder at 6094ac1, R21's layouts to the digit; top sign-off with the new activity (SIGNOFF OPEN: slack, clocks, electrical, goals; ``ir`` passes), sign-off timing of the top
+     - -2.241
+     - -409.6
+     - -0.138
+     -
+     - 0
+     - 1.945
 
 Records:
 
@@ -516,3 +525,4 @@ Records:
    r19-floorplan-halves-together-eco-every-endpoint
    r20-eco-global-route-order
    r21-apb-response-north-pins-peak-workload
+   r22-peak-workload-columns

@@ -1,6 +1,6 @@
 name,figure,value
-tbe,bench_cycles,17271
-tbe,bench_throughput_pct,69.17
+tbe,bench_cycles,11199
+tbe,bench_throughput_pct,64.35
 tbe,bench_wide_throughput_pct,32.28
 tbe,cell_area_um2,1.94535e+06
 tbe,core_area_um2,6.83353e+06
@@ -10,13 +10,13 @@ tbe,exceptions,15
 tbe,hold_slack_ns,-0.137925
 tbe,max_delays_ns,47.142
 tbe,period_ns,7.142
-tbe,power_mw,209.472
+tbe,power_mw,202.039
 tbe,setup_slack_ns,-2.24135
 tbe,synth_cells,79325
 tbe,timed_endpoints,102765
 tbe,wire_length_um,7.91175e+06
-tbe_split,bench_cycles,17271
-tbe_split,bench_throughput_pct,69.17
+tbe_split,bench_cycles,11199
+tbe_split,bench_throughput_pct,64.35
 tbe_split,bench_wide_throughput_pct,32.28
 tbe_split,cell_area_um2,339338
 tbe_split,core_area_um2,712958
@@ -25,7 +25,7 @@ tbe_split,excepted_endpoints,0
 tbe_split,exceptions,2
 tbe_split,hold_slack_ns,0.0245
 tbe_split,period_ns,7.142
-tbe_split,power_mw,29.996
+tbe_split,power_mw,28.89
 tbe_split,setup_slack_ns,0.01265
 tbe_split,synth_cells,15205
 tbe_split,timed_endpoints,10672

@@ -10,7 +10,7 @@ IHP SG13G2 at 140 MHz, with 16 SRAM macros and an intersection splitter
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![tbe after its post-route ECO in R21, cells coloured by unit](runs/img/r21_tbe_eco.png)
+![tbe after its post-route ECO in R22, cells coloured by unit](runs/img/r22_tbe_eco.png)
 
 **Status: not signed off.** The RTL is frozen at commit 29103f9 with
 `SORT_WIDTH` 6. Its register file takes an APB access's response also while
@@ -18,46 +18,48 @@ the access waits, so that an access set up at the edge that releases the
 register domain's reset returns its data and error; the bench's first
 accesses after power-on and after each APB reset check that. The APB and
 power pins are on the north edge. Both levels were built from an empty
-build folder at 29103f9 by `make -j2 signoff NUM_CORES=11
-SIGNOFF_ARGS=--record` in R21, which ran to its end in about four hours.
+build folder at 6094ac1 by `make -j2 signoff NUM_CORES=11
+SIGNOFF_ARGS=--record` in R22, whose top sign-off ended after 5 hours 38
+minutes, and gave R21's layouts again: the same route, ECO and timing
+figures. Sign-off's power and IR figures changed with the peak workload's
+activity (R22's case of columns in antiphase).
 
-The partition `tbe_split` is signed off: SIGNOFF PASS with 27 checks after
-its post-route ECO, record row renewed (R21, the same figures as R19). The
-top is not: after its post-route ECO its sign-off passes 24 checks, among
-them `routing`, `lvs`, `drc`, `levels`, `rtl`, `equiv` and gate-level
-simulation, and fails `ir` (VSS 1.227% against 1.2% with the peak
-workload's activity). Open on their pending rows are setup at the slow
+The partition `tbe_split` is signed off: SIGNOFF PASS with 28 checks after
+its post-route ECO, record row renewed (R22, the timing figures of R19). The
+top is not: after its post-route ECO its sign-off passes 26 checks, among
+them `routing`, `lvs`, `drc`, `levels`, `rtl`, `equiv`, `ir` and
+gate-level simulation. Open on their pending rows are setup at the slow
 corner (-2.241 ns, 408 endpoints in the sort unit's merge queues, whose
 cells spread along the northern lane channel), hold on AET SRAM write-data
 pins (-0.109 / -0.138 / -0.128 ns), clock slew in the AET's gated subtrees
 (476 ps on 63 pins), 18 slew and 29 capacitance pins, and the throughput
 goal (64.35% against 90). Figures below come from the builds named in the
-Source column, layout figures from R21 at 29103f9 unless named otherwise;
-bench, coverage and mutant figures from the CI dry run at 8e4a652.
+Source column, layout figures from R22 at 6094ac1 unless named otherwise;
+bench, coverage and mutant figures from the CI dry run at a32eb3b.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, `tbe`, sign-off | met | -2.241 ns slow (408 endpoints), +1.375 typical, +2.425 fast, after the post-route ECO; base before it: -9.581 slow on sign-off's extraction | R21 |
-| Hold, `tbe`, sign-off | met | -0.109 ns slow, -0.138 typical, -0.128 fast, after the post-route ECO; base before it: -1.699 slow, -0.587 fast | R21 |
-| Setup and hold, flat across both levels | met | setup -2.432 ns slow, +2.405 fast; hold -0.134 ns slow, -0.148 fast | `make check-flat-timing`, R21 |
-| Clock skew between related registers | at most 0.5 ns | 2.351 ns setup and 2.355 hold (slow), 0.803 and 0.803 (fast), in the AET | `make check-clocks`, R21 |
-| Setup, `tbe_split`, sign-off | met | +0.013 ns slow (record pin `xs_slope[23]` to `u_pairs`), +1.949 typical, +2.981 fast | R21 |
-| Hold, `tbe_split`, sign-off | met | +0.133 ns slow, +0.076 typical, +0.025 fast | R21 |
-| Sign-off, `tbe_split` | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, record renewed (`lock` N/A in that checkout; passes in the project's own) | R21 |
-| Sign-off, `tbe` | SIGNOFF PASS | not reached: SIGNOFF FAIL after the post-route ECO, 24 checks passed; failed `ir`; open `slack`, `electrical`, `clocks`, `goals`; record row renewed | R21 |
+| Setup, `tbe`, sign-off | met | -2.241 ns slow (408 endpoints), +1.375 typical, +2.425 fast, after the post-route ECO; base before it: -9.581 slow on sign-off's extraction | R22 (R21's layout) |
+| Hold, `tbe`, sign-off | met | -0.109 ns slow, -0.138 typical, -0.128 fast, after the post-route ECO; base before it: -1.699 slow, -0.587 fast | R22 |
+| Setup and hold, flat across both levels | met | setup -2.432 ns slow, +2.405 fast; hold -0.134 ns slow, -0.148 fast | `make check-flat-timing`, R22 |
+| Clock skew between related registers | at most 0.5 ns | 2.351 ns setup and 2.355 hold (slow), 0.803 and 0.803 (fast), in the AET | `make check-clocks`, R22 |
+| Setup, `tbe_split`, sign-off | met | +0.013 ns slow (record pin `xs_slope[23]` to `u_pairs`), +1.949 typical, +2.981 fast | R22 |
+| Hold, `tbe_split`, sign-off | met | +0.133 ns slow, +0.076 typical, +0.025 fast | R22 |
+| Sign-off, `tbe_split` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, record renewed | R22 |
+| Sign-off, `tbe` | SIGNOFF PASS | not reached: SIGNOFF OPEN after the post-route ECO, 26 checks passed; open `slack`, `electrical`, `clocks`, `goals`, each on its pending row; record row renewed | R22 |
 | Peak-workload throughput | at least 90% | 64.35%, on a peak workload of columns moving in antiphase with 70.1% of its vertex bands crossed, the lowest of 800 draws (64.35 to 68.96%); the lowest measured, not a bound | bench `workload` at 7ccf7d4, R22 |
-| Pin edges, `tbe` | edge input west, trapezoids east, APB and power north | as specified; the floorplan check passes on the placed database | `make check-floorplan`, R21 |
+| Pin edges, `tbe` | edge input west, trapezoids east, APB and power north | as specified; the floorplan check passes on the placed database | `make check-floorplan`, R22 |
 | Wide-band throughput | | 32.28% | bench `wide`, R05 |
-| Latency, band within sorter width | at most 30 cycles | 26 cycles | `make check-latency`, R21 |
-| Cells, `tbe` | about 25,000 (bar 75,000) | 79,325 at synthesis (R21), 107,396 placed (R10); size check passes | R21 |
+| Latency, band within sorter width | at most 30 cycles | 26 cycles | `make check-latency`, R22 |
+| Cells, `tbe` | about 25,000 (bar 75,000) | 79,325 at synthesis (R22), 107,396 placed (R10); size check passes | R22 |
 | Cells, `tbe_split` | about 6,000 (bar 18,000) | 15,205 at synthesis, 20,539 placed; size check passes | R10 |
-| Utilisation, `tbe` | 47%, outline 2:1 | core 3696.96 x 1848.42 um, derived for 47.09% from the synthesis of 8011663; 52.8% of it once placed and routed, with scan, trees and repair | `doc/plan.rst`, `make check-utilization`, R21 |
-| Static IR drop | 1.2% at `tbe`, 0.4% at `tbe_split` | `tbe_split` 0.152% (VDD_SW), 0.181% (VSS); `tbe` 0.875% (VDD) and 1.227% (VSS, over) at five taps a rail, 209.5 mW with the peak workload's activity | R21 |
+| Utilisation, `tbe` | 47%, outline 2:1 | core 3696.96 x 1848.42 um, derived for 47.09% from the synthesis of 8011663; 52.8% of it once placed and routed, with scan, trees and repair | `doc/plan.rst`, `make check-utilization`, R22 |
+| Static IR drop | 1.2% at `tbe`, 0.4% at `tbe_split` | `tbe_split` 0.146% (VDD_SW), 0.177% (VSS); `tbe` 0.804% (VDD), 1.158% (VSS, 13.9 mV at the partition's centre) and 0.002% (VDD_SW) at five taps a rail, with the activity of R22's peak workload (power 202.04 mW, R21's case 209.5) | R22 |
 | Bench | every run passes | 12 of 12 | `signoff run --only bench` |
 | Coverage | 90% lines and branches | passes | `signoff run --only coverage` |
-| Mutants, `tbe` | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI dry run at 8e4a652 |
+| Mutants, `tbe` | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI dry run at a32eb3b |
 | Mutants, `tbe_split` | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | R10, again in R14 |
 
 ## What is closed and what is open
@@ -73,7 +75,8 @@ after its post-route ECO), and on the top's ECO database `routing`, `lvs`,
 equal to the RTL), `equiv`, structure, crossings, gate-level simulation,
 antenna, power, placement, grid and constraint checks, the size bar, the
 latency bound, the own sign-off scripts with their self-tests, and the
-hand-off and sign-off targets (R21).
+hand-off and sign-off targets (R21), and on the top `ir` with the peak
+workload's activity (R22).
 
 Open, each with its row in `signoff/pending`:
 
@@ -82,26 +85,27 @@ Open, each with its row in `signoff/pending`:
   channel; met at the typical and fast corners) and hold -0.109 / -0.138 /
   -0.128 ns (slow / typical / fast, 4 to 9 endpoints) on AET SRAM
   write-data pins, after one ECO round; the ECO held back 13 hold endpoints
-  in the merge queues for their setup slack (R21). R20's layout, with the
+  in the merge queues for their setup slack (R21, again in R22). R20's layout, with the
   APB pins on the west edge, had -1.193 ns in the scheduler's token store.
-- Top `ir`: VSS 1.227% against 1.2% at the partition's centre, with the
-  activity of the peak workload (209.5 mW, 21% above R20's on the former
-  workload); VDD 0.875% (R21).
 - Top `electrical`: 18 pins over the slew limit (up to 4.24 ns on an AET
   SRAM enable register) and 29 over the capacitance limit (up to 428 fF on
   AET write-data registers and one cloned clock gate) at the slow corner
-  (R21).
+  (R21, again in R22).
 - Top `clocks`: clock slew 476 ps against 150 on 63 pins at the typical
   corner, on leaf nets under the AET's cloned clock gates; port skew
   passes. `make check-clocks` gives 2.351 ns of setup skew and 2.355 ns of
   hold skew between related AET registers under different cloned gates
-  (R21; R20: 0.924 and 0.962).
+  (R21 and R22; R20: 0.924 and 0.962). A trial that also splits a clock
+  gate's loads across a macro row left 4 clock pins over 150 ps at global
+  route against 68, with setup 1.1 ns worse there; it is not in the build
+  (R22).
 - Flat timing across both levels: setup -2.432 ns slow, hold -0.134 ns
-  slow and -0.148 ns fast (R21).
-- Utilisation: 52.8% of the core against 47% (R21). The outline was sized
+  slow and -0.148 ns fast (R22).
+- Utilisation: 52.8% of the core against 47% (R22). The outline was sized
   from the synthesised cells, and scan, reset trees, the clock tree and
   repair added 43% to them.
-- The strict antenna check on R21's top GDS finds 30 Metal4 markers up
+- The strict antenna check on R21's top GDS (R22's is the same layout;
+  its check there had not ended when R22 was written) finds 30 Metal4 markers up
   to a ratio of 301.3 against 200: 14 inside the partition's outline, 14 at
   the elastic buffer's SRAM pin edges and 2 at the southern input FIFO;
   Metal2 and Metal3 markers stay within the 220 that may stand. The
@@ -119,7 +123,7 @@ Open, each with its row in `signoff/pending`:
 - Wide-band throughput is 32.28%: ended entries are read again until a
   compaction, and each wide band waits for its last merge pass.
 - Mutant survivors, none of which changes an output. At the top (CI dry run
-  at 8e4a652, the same survivors as at 4c870cc): the partition clock gate's test pin stuck at 1 (the
+  at a32eb3b, the same survivors as at 4c870cc): the partition clock gate's test pin stuck at 1 (the
   partition's clock then runs while it is off, which only an internal check
   could see, and the bench may not reach inside the design), bit 1 of the
   power controller's reset count inverted (the count still takes 16 and 2
@@ -154,15 +158,19 @@ Open, each with its row in `signoff/pending`:
   run's first scan count to its 8,000th, with `live_count` up to 400 and
   `count_survive` set) shows no difference in any output or in those five
   registers.
-- CI takes 26 to 45 minutes, above the 20 minutes aimed at.
-- `make signoff` has not passed. In R21 it ran from an empty folder at
-  29103f9 through both levels, both ECOs, both sign-off runs and the own
-  scripts to its end, in one invocation of about four hours at 11 threads,
-  failing on the top's sign-off and the own scripts. In R13 to R18 it was
+- CI takes 26 to 45 minutes, above the 20 minutes aimed at (33 minutes at
+  a32eb3b beside the top's build).
+- `make signoff` has not passed. In R22 it ran from an empty folder at
+  6094ac1 through both levels, both ECOs, both sign-off runs and the own
+  scripts to its end, in one invocation at 11 threads with other runs beside it; the top's
+  sign-off ended 5 hours 38 minutes after the start and the strict antenna
+  check was still running at 5 hours 46 (R21: about four hours in all), failing on the top's
+  sign-off and the own scripts. In R13 to R18 it was
   stopped before its end, and in R19 it took about 5 hours 25 minutes.
-- The own scripts ran on R21's ECO database in that run: flat timing,
-  clock skew, utilisation and the strict antenna check fail, each on its
-  pending row; latency, scan flush, power-down and IR taps pass.
+- The own scripts ran on R22's ECO database in that run: flat timing,
+  clock skew and utilisation fail, each on its pending row; latency, scan
+  flush, power-down and IR taps pass. The strict antenna check had not
+  ended when R22 was written; its row gives R21's result on the same GDS.
 
 ## Building and testing
 
@@ -180,9 +188,9 @@ It runs the model's unit tests, the bench, coverage and mutants through
 `signoff`, the self-tests of the floorplan check, the own scripts and the
 hand-off checks, the latency measurement, both levels through placement with
 their checks, `signoff run --early` on both levels, and the floorplan check.
-On a clean clone at 8e4a652, beside the top's build (11 threads), it passed
-in about 26 minutes (the bench with coverage and mutants 328 s, the top's
-placement 932 s, the partition's 116 s; R21).
+On a clean clone at a32eb3b, beside the top's build (11 threads), it passed
+in about 33 minutes (the bench with coverage and mutants 488 s, the top's
+placement 1,498 s, the partition's 166 s; R22).
 
 | Target | Result |
 |---|---|
@@ -191,6 +199,7 @@ placement 932 s, the partition's 116 s; R21).
 | `make cts`, `make route` | clock tree with timing repair, global route |
 | `make final` | detailed routing, fill, final report and GDS of both levels, and each level's post-route ECO (`make eco-split`, `make eco-top`) on sign-off's extraction of its base database; sign-off, the own checks, the partition's views and the hand-off take the ECO's databases |
 | `make -j2 signoff` | `make final`; each level's sign-off with its extraction first, the partition's while the top builds, then the top's beside the own scripts; logs and exit statuses in `build/signoff/logs/`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make eco2-top` | a second post-route ECO round on the top, on sign-off's extraction of the first round's database (`flow/eco2.mk`); not part of `make signoff`, and no full run of it has been judged |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, UPF and scan order in `build/handoff/` |
 | `make check-scripts` | the own scripts: latency, utilisation, clocks, flat timing, scan flush, power-down, IR taps against the floorplan, strict antenna check of the top's GDS |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
