@@ -190,6 +190,16 @@ def case_workload(rng, options):
     return [workload_tile(rng, model.OP_XOR, options) for _ in range(2)]
 
 
+# The peak workload whose activity gives sign-off's power: the draw of the
+# families above with the highest power that sign-off's power check measured.
+PEAK_POWER_DRAW = {"workload_family": "sides", "workload_seed": 49, "workload_shift": 400,
+                   "workload_swing": 400}
+
+
+def case_peak_power(rng, options):
+    return case_workload(rng, argparse.Namespace(**(vars(options) | PEAK_POWER_DRAW)))
+
+
 # wide bands
 
 def case_wide(rng, options):
@@ -582,6 +592,7 @@ CASES = {
     "small": case_small,
     "predict": case_predict,
     "storage": case_storage,
+    "peak_power": case_peak_power,
 }
 
 

@@ -18,6 +18,12 @@ gds = "build/flow/tbe/results/ihp-sg13g2/tbe/$variant/6_final.gds"
 [decks]
 extra_rules = false
 
+# power and IR take their activity from the bench's workload test on the case
+# peak_power, the peak workload with the highest power of those measured
+# (specification, Power grid); the throughput goal takes the case workload
+[power]
+workload = "test=workload +case=peak_power"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

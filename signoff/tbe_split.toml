@@ -11,6 +11,12 @@ synth = "build/flow/tbe_split/results/ihp-sg13g2/tbe_split/base/1_2_yosys.v"
 odb = "build/flow/tbe_split/results/ihp-sg13g2/tbe_split/$variant/6_final.odb"
 gds = "build/flow/tbe_split/results/ihp-sg13g2/tbe_split/$variant/6_final.gds"
 
+# power and IR take their activity from the bench's workload test on the case
+# peak_power, the peak workload with the highest power of those measured
+# (specification, Power grid); the throughput goal takes the case workload
+[power]
+workload = "test=workload +case=peak_power"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

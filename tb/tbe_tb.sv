@@ -97,6 +97,7 @@ module tbe_tb;
 
   string  test_name = "";
   string  case_dir = "tests/cases/";
+  string  workload_case;
   real    period_ns = 7.142;
   bit     clocks_running = 1'b1;
   bit     failed = 1'b0;
@@ -1281,8 +1282,11 @@ module tbe_tb;
     start_run();
 
     case (test_name)
+      // +case=NAME runs another peak-workload case the same way (default: workload)
       "workload": begin
-        run_stream("workload", READY_HIGH, 1'b0, sum_t);
+        if (!$value$plusargs("case=%s", workload_case))
+          workload_case = "workload";
+        run_stream(workload_case, READY_HIGH, 1'b0, sum_t);
         figure = throughput(sum_t);
         if (!failed) begin
           $display("FIGURE cycles %0d", last_output_cycle - first_input_cycle + 1);
