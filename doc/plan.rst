@@ -369,7 +369,9 @@ Every band holds ``W`` edges, and at ``W = 6`` 408 of its 582 vertex bands
 (70.1%) hold a crossing. The case is the lowest of 800 draws of this
 family at ``W = 6``, 200 for each shift of 150, 200, 250 and 300 units,
 which gave 64.35 to 68.96%; columns whose two sides draw their own rows
-gave 68.76 to 71.11% over 200 draws (record R22). The figure is the lowest
+gave 68.76 to 71.11% over 200 draws (record R22). Sixty draws of each
+family at each shift of 400, 500 and 600 units gave 64.51 to 67.55%
+(columns) and 67.58 to 70.17% (sides) (record R23). The figure is the lowest
 measured, not a bound on peak workloads.
 
 The loader sustains one edge every four cycles. Its staging buffer and a
@@ -830,3 +832,16 @@ of the midpoint to the next strap of the other net, since the generator's
 short channel straps by the input FIFO macros stand 2.4 um apart and two
 straps at the core's east edge 14.5 um apart; record R16's build, made
 before that limit, shorted VDD to VSS at those places.
+
+Power is judged, and static drop with it, at the activity of the bench's
+``workload`` test on the case ``peak_power``, while the throughput figure
+comes from the case ``workload``. ``peak_power`` is the peak workload with
+the highest power measured: two XOR tiles of ``W / 2`` polygon columns, each
+side of a column drawing its own vertex rows (one every 150 to 260 units)
+and zigzagging 400 units either side of its centre line, neighbouring
+columns in opposite directions (seed 49). Every band holds ``W`` edges, and
+757 of its 1,155 vertex bands (65.5%) hold a crossing. It was chosen from
+840 draws of both workload families at shifts of 150 to 600 units, ranked by
+their toggles per ns in a gate-level run on the final netlist; sign-off's
+power check measured the four busiest at both levels, and this one gave the
+most (record R23).

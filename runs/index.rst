@@ -499,6 +499,15 @@ timing. Area is the cell area without macros.
      -
      - 0
      - 1.945
+   * - R23
+     - both
+     - power activity from the case peak_power, the highest of four draws measured by the power check after 840 ranked by gate-level toggles; both levels signed off again on R22's databases (partition SIGNOFF PASS, 30.65 mW; top SIGNOFF OPEN with ``ir`` open, VSS 1.2551% at 213.49 mW), sign-off timing of the top
+     - -2.241
+     - -409.6
+     - -0.138
+     -
+     - 0
+     - 1.945
 
 Records:
 
@@ -526,3 +535,4 @@ Records:
    r20-eco-global-route-order
    r21-apb-response-north-pins-peak-workload
    r22-peak-workload-columns
+   r23-peak-power-workload

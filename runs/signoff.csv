@@ -10,7 +10,7 @@ tbe,exceptions,15
 tbe,hold_slack_ns,-0.137925
 tbe,max_delays_ns,47.142
 tbe,period_ns,7.142
-tbe,power_mw,202.039
+tbe,power_mw,213.487
 tbe,setup_slack_ns,-2.24135
 tbe,synth_cells,79325
 tbe,timed_endpoints,102765
@@ -25,7 +25,7 @@ tbe_split,excepted_endpoints,0
 tbe_split,exceptions,2
 tbe_split,hold_slack_ns,0.0245
 tbe_split,period_ns,7.142
-tbe_split,power_mw,28.89
+tbe_split,power_mw,30.6466
 tbe_split,setup_slack_ns,0.01265
 tbe_split,synth_cells,15205
 tbe_split,timed_endpoints,10672

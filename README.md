@@ -21,21 +21,27 @@ power pins are on the north edge. Both levels were built from an empty
 build folder at 6094ac1 by `make -j2 signoff NUM_CORES=11
 SIGNOFF_ARGS=--record` in R22, whose top sign-off ended after 5 hours 38
 minutes, and gave R21's layouts again: the same route, ECO and timing
-figures. Sign-off's power and IR figures changed with the peak workload's
-activity (R22's case of columns in antiphase).
+figures. In R23 both levels were signed off again on those databases at
+074ee72 by `make -j2 signoff NUM_CORES=11 SIGNOFF_ARGS=--record`, with
+power and IR taken at the activity of the case `peak_power`: the peak
+workload with the highest power measured (bench run `test=workload
++case=peak_power`). The throughput figure comes from the case `workload`,
+the peak workload with the lowest throughput measured.
 
 The partition `tbe_split` is signed off: SIGNOFF PASS with 28 checks after
-its post-route ECO, record row renewed (R22, the timing figures of R19). The
-top is not: after its post-route ECO its sign-off passes 26 checks, among
-them `routing`, `lvs`, `drc`, `levels`, `rtl`, `equiv`, `ir` and
-gate-level simulation. Open on their pending rows are setup at the slow
+its post-route ECO, record row renewed (R23, the timing figures of R19). The
+top is not: after its post-route ECO its sign-off passes 25 checks, among
+them `routing`, `lvs`, `drc`, `levels`, `rtl`, `equiv`, `power` and
+gate-level simulation. Open on their pending rows are the static drop on
+VSS (1.2551% against 1.2 at 213.49 mW), setup at the slow
 corner (-2.241 ns, 408 endpoints in the sort unit's merge queues, whose
 cells spread along the northern lane channel), hold on AET SRAM write-data
 pins (-0.109 / -0.138 / -0.128 ns), clock slew in the AET's gated subtrees
 (476 ps on 63 pins), 18 slew and 29 capacitance pins, and the throughput
 goal (64.35% against 90). Figures below come from the builds named in the
-Source column, layout figures from R22 at 6094ac1 unless named otherwise;
-bench, coverage and mutant figures from the CI dry run at a32eb3b.
+Source column, layout figures from R22 at 6094ac1 unless named otherwise,
+sign-off figures from R23 at 074ee72 on R22's databases; bench, coverage
+and mutant figures from the CI dry run at 074ee72.
 
 ## Targets and results
 
@@ -47,8 +53,8 @@ bench, coverage and mutant figures from the CI dry run at a32eb3b.
 | Clock skew between related registers | at most 0.5 ns | 2.351 ns setup and 2.355 hold (slow), 0.803 and 0.803 (fast), in the AET | `make check-clocks`, R22 |
 | Setup, `tbe_split`, sign-off | met | +0.013 ns slow (record pin `xs_slope[23]` to `u_pairs`), +1.949 typical, +2.981 fast | R22 |
 | Hold, `tbe_split`, sign-off | met | +0.133 ns slow, +0.076 typical, +0.025 fast | R22 |
-| Sign-off, `tbe_split` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, record renewed | R22 |
-| Sign-off, `tbe` | SIGNOFF PASS | not reached: SIGNOFF OPEN after the post-route ECO, 26 checks passed; open `slack`, `electrical`, `clocks`, `goals`, each on its pending row; record row renewed | R22 |
+| Sign-off, `tbe_split` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, record renewed | R23 |
+| Sign-off, `tbe` | SIGNOFF PASS | not reached: SIGNOFF OPEN after the post-route ECO, 25 checks passed; open `ir`, `slack`, `electrical`, `clocks`, `goals`, each on its pending row; record row renewed | R23 |
 | Peak-workload throughput | at least 90% | 64.35%, on a peak workload of columns moving in antiphase with 70.1% of its vertex bands crossed, the lowest of 800 draws (64.35 to 68.96%); the lowest measured, not a bound | bench `workload` at 7ccf7d4, R22 |
 | Pin edges, `tbe` | edge input west, trapezoids east, APB and power north | as specified; the floorplan check passes on the placed database | `make check-floorplan`, R22 |
 | Wide-band throughput | | 32.28% | bench `wide`, R05 |
@@ -56,10 +62,11 @@ bench, coverage and mutant figures from the CI dry run at a32eb3b.
 | Cells, `tbe` | about 25,000 (bar 75,000) | 79,325 at synthesis (R22), 107,396 placed (R10); size check passes | R22 |
 | Cells, `tbe_split` | about 6,000 (bar 18,000) | 15,205 at synthesis, 20,539 placed; size check passes | R10 |
 | Utilisation, `tbe` | 47%, outline 2:1 | core 3696.96 x 1848.42 um, derived for 47.09% from the synthesis of 8011663; 52.8% of it once placed and routed, with scan, trees and repair | `doc/plan.rst`, `make check-utilization`, R22 |
-| Static IR drop | 1.2% at `tbe`, 0.4% at `tbe_split` | `tbe_split` 0.146% (VDD_SW), 0.177% (VSS); `tbe` 0.804% (VDD), 1.158% (VSS, 13.9 mV at the partition's centre) and 0.002% (VDD_SW) at five taps a rail, with the activity of R22's peak workload (power 202.04 mW, R21's case 209.5) | R22 |
+| Static IR drop | 1.2% at `tbe`, 0.4% at `tbe_split` | not met at `tbe`: VSS 1.2551% (15.1 mV at the partition's centre), VDD 0.895%, VDD_SW 0.002% at five taps a rail; `tbe_split` 0.152% (VDD_SW), 0.183% (VSS); with the activity of the case `peak_power` (213.49 mW at the top, 30.65 at the partition) | R23 |
+| Power at the peak workload | | 213.49 mW at the top with the partition, on the case `peak_power`, the highest of the four draws that the power check measured (212.8 to 213.5 mW) after 840 draws were ranked by gate-level toggles; R22's case `workload` gave 202.04 mW | R23 |
 | Bench | every run passes | 12 of 12 | `signoff run --only bench` |
 | Coverage | 90% lines and branches | passes | `signoff run --only coverage` |
-| Mutants, `tbe` | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI dry run at a32eb3b |
+| Mutants, `tbe` | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI dry run at 074ee72 |
 | Mutants, `tbe_split` | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | R10, again in R14 |
 
 ## What is closed and what is open
@@ -75,11 +82,16 @@ after its post-route ECO), and on the top's ECO database `routing`, `lvs`,
 equal to the RTL), `equiv`, structure, crossings, gate-level simulation,
 antenna, power, placement, grid and constraint checks, the size bar, the
 latency bound, the own sign-off scripts with their self-tests, and the
-hand-off and sign-off targets (R21), and on the top `ir` with the peak
-workload's activity (R22).
+hand-off and sign-off targets (R21), with power measured again at the
+activity of the peak workload with the highest power measured (R23).
 
 Open, each with its row in `signoff/pending`:
 
+- Top `ir`: the static drop on VSS is 1.2551% against 1.2 (15.1 mV at
+  the partition's centre) at 213.49 mW, the power of the case `peak_power`;
+  VDD 0.895% and VDD_SW 0.002% pass (R23, on R22's layout). The drop
+  follows the power: R22's case `workload` gave 1.158% at 202.04 mW. No
+  grid change has been made for it.
 - Top timing: setup -2.241 ns at the slow corner (408 endpoints in the
   sort unit's merge queues, whose cells spread along the northern lane
   channel; met at the typical and fast corners) and hold -0.109 / -0.138 /
@@ -123,7 +135,7 @@ Open, each with its row in `signoff/pending`:
 - Wide-band throughput is 32.28%: ended entries are read again until a
   compaction, and each wide band waits for its last merge pass.
 - Mutant survivors, none of which changes an output. At the top (CI dry run
-  at a32eb3b, the same survivors as at 4c870cc): the partition clock gate's test pin stuck at 1 (the
+  at 074ee72, the same survivors as at 4c870cc): the partition clock gate's test pin stuck at 1 (the
   partition's clock then runs while it is off, which only an internal check
   could see, and the bench may not reach inside the design), bit 1 of the
   power controller's reset count inverted (the count still takes 16 and 2
@@ -158,8 +170,8 @@ Open, each with its row in `signoff/pending`:
   run's first scan count to its 8,000th, with `live_count` up to 400 and
   `count_survive` set) shows no difference in any output or in those five
   registers.
-- CI takes 26 to 45 minutes, above the 20 minutes aimed at (33 minutes at
-  a32eb3b beside the top's build).
+- CI takes 26 to 50 minutes, above the 20 minutes aimed at (50 minutes at
+  074ee72 beside both levels' sign-off).
 - `make signoff` has not passed. In R22 it ran from an empty folder at
   6094ac1 through both levels, both ECOs, both sign-off runs and the own
   scripts to its end, in one invocation at 11 threads with other runs beside it; the top's
@@ -188,9 +200,9 @@ It runs the model's unit tests, the bench, coverage and mutants through
 `signoff`, the self-tests of the floorplan check, the own scripts and the
 hand-off checks, the latency measurement, both levels through placement with
 their checks, `signoff run --early` on both levels, and the floorplan check.
-On a clean clone at a32eb3b, beside the top's build (11 threads), it passed
-in about 33 minutes (the bench with coverage and mutants 488 s, the top's
-placement 1,498 s, the partition's 166 s; R22).
+On a clean clone at 074ee72, beside both levels' sign-off, it passed in
+about 50 minutes (the bench with coverage and mutants 476 s, the top's
+placement 1,897 s, the partition's 352 s; R23).
 
 | Target | Result |
 |---|---|
