@@ -165,6 +165,16 @@ partition among them). The drop scales with the power: R22's case gave
 pending row ``tbe:ir``; meeting 1.2% at this power would take a change to
 the top's grid and a new layout, which this record does not include.
 
+The own scripts ran beside the top's sign-off on the same databases and
+gave R22's figures: latency (26 cycles), scan flush, power-down and IR taps
+pass; utilisation (52.8%), clock skew (2.351 ns setup, 2.355 hold, slow)
+and flat timing (setup -2.432 ns, hold -0.134 slow and -0.148 fast) fail.
+The strict antenna check ended this time (KLayout, one thread, 6,028 s
+beside the other runs) with R21's counts: 30 Metal4 markers up to 301.3,
+6 Metal2 up to 209.5 and 2 Metal3 up to 203.5. ``make signoff`` started at
+11:10 and ended at 13:23 with its status 1, on the top's sign-off and the
+own scripts.
+
 The CI dry run (``.ci/run`` with an empty HOME, on a clean worktree at
 074ee72) passed beside the sign-off: bench 476 s, mutants 29 of 30 and 16
 of 20 with R22's survivors, the partition's and the top's placement, early

@@ -116,11 +116,12 @@ Open, each with its row in `signoff/pending`:
 - Utilisation: 52.8% of the core against 47% (R22). The outline was sized
   from the synthesised cells, and scan, reset trees, the clock tree and
   repair added 43% to them.
-- The strict antenna check on R21's top GDS (R22's is the same layout;
-  its check there had not ended when R22 was written) finds 30 Metal4 markers up
-  to a ratio of 301.3 against 200: 14 inside the partition's outline, 14 at
-  the elastic buffer's SRAM pin edges and 2 at the southern input FIFO;
-  Metal2 and Metal3 markers stay within the 220 that may stand. The
+- The strict antenna check on R22's top GDS (R23's run; R21's layout)
+  finds 30 Metal4 markers up to a ratio of 301.3 against 200, R21's count
+  and worst, which R21 placed 14 inside the partition's outline, 14 at the
+  elastic buffer's SRAM pin edges and 2 at the southern input FIFO; 6
+  Metal2 markers up to 209.5 and 2 Metal3 up to 203.5 stay within the 220
+  that may stand. The
   partition's own GDS has two SRAM address nets at a Metal4 ratio of 248,
   counting the macro's own lower metal, which the router's abstract does
   not see.
@@ -178,11 +179,15 @@ Open, each with its row in `signoff/pending`:
   sign-off ended 5 hours 38 minutes after the start and the strict antenna
   check was still running at 5 hours 46 (R21: about four hours in all), failing on the top's
   sign-off and the own scripts. In R13 to R18 it was
-  stopped before its end, and in R19 it took about 5 hours 25 minutes.
-- The own scripts ran on R22's ECO database in that run: flat timing,
-  clock skew and utilisation fail, each on its pending row; latency, scan
-  flush, power-down and IR taps pass. The strict antenna check had not
-  ended when R22 was written; its row gives R21's result on the same GDS.
+  stopped before its end, and in R19 it took about 5 hours 25 minutes. In
+  R23, on R22's build folder at 074ee72, no flow stage ran again and it
+  ended after 2 hours 13 minutes (both sign-off runs and the own scripts,
+  the strict antenna check 100 minutes of them with the CI dry run beside
+  it), failing on the top's sign-off and the own scripts.
+- The own scripts ran on R22's ECO databases in R23: flat timing, clock
+  skew, utilisation and the strict antenna check fail, each on its pending
+  row, with R22's figures; latency, scan flush, power-down and IR taps
+  pass.
 
 ## Building and testing
 
