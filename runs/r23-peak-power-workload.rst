@@ -159,7 +159,8 @@ on VSS:
          drop/VDD_SW: 0.0020833 % (at most 1.2), 0.025 mV at u_split (3085.48, 332.64)
    SIGNOFF OPEN tbe (not signed off): 25 passed; open: ir, slack, clocks, electrical, goals; not applicable: frozen, rebuilt, faults, record
 
-Of the power, 65.5 mW is the clock's and 59.5 mW the macros' (the
+(The lines under ``power`` and the passing ``ir`` lines are the items of
+the run's ``report.json``; the log prints only failing items.) Of the power, 65.5 mW is the clock's and 59.5 mW the macros' (the
 partition among them). The drop scales with the power: R22's case gave
 1.158% at 202.04 mW and R21's 1.227% at 209.5. The miss stays on the
 pending row ``tbe:ir``; meeting 1.2% at this power would take a change to
