@@ -179,6 +179,7 @@ own scripts.
 The CI dry run (``.ci/run`` with an empty HOME, on a clean worktree at
 074ee72) passed beside the sign-off: bench 476 s, mutants 29 of 30 and 16
 of 20 with R22's survivors, the partition's and the top's placement, early
-sign-off and the floorplan check.
+sign-off and the floorplan check. It passed again at e4afa45 (the
+documents of this record), alone on the machine, in about 38 minutes.
 
 The layout is R22's, whose picture is ``img/r22_tbe_eco.png``.
