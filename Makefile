@@ -81,7 +81,7 @@ $(SPLIT)/place.hash: $(SPLIT)/floorplan.done FORCE
 $(SPLIT)/cts.hash: $(SPLIT)/place.done FORCE
 	@$(STAMP) $@ $(SPLIT)/place.hash flow/pre_cts.tcl flow/post_cts.tcl
 $(SPLIT)/grt.hash: $(SPLIT)/cts.done FORCE
-	@$(STAMP) $@ $(SPLIT)/cts.hash flow/pre_grt.tcl flow/post_grt.tcl
+	@$(STAMP) $@ $(SPLIT)/cts.hash flow/pre_grt.tcl flow/post_grt.tcl flow/diodes.tcl
 $(SPLIT)/route.hash: $(SPLIT)/grt.done FORCE
 	@$(STAMP) $@ $(SPLIT)/grt.hash
 $(SPLIT)/final.hash: $(SPLIT)/route.done FORCE
@@ -89,7 +89,7 @@ $(SPLIT)/final.hash: $(SPLIT)/route.done FORCE
 $(SPLIT)/eco_spef.hash: $(SPLIT)/final.done FORCE
 	@$(STAMP) $@ $(SPLIT)/final.hash
 $(SPLIT)/eco.hash: $(SPLIT)/eco_spef.done FORCE
-	@$(STAMP) $@ $(SPLIT)/eco_spef.hash flow/eco.tcl flow/eco.mk
+	@$(STAMP) $@ $(SPLIT)/eco_spef.hash flow/eco.tcl flow/eco.mk flow/diodes.tcl
 $(VIEWS)/views.hash: $(SPLIT)/$(VIEW_STEP).done FORCE
 	@$(call STAMP,$(VIEW_STAGE)) $@ $(SPLIT)/$(VIEW_STEP).hash flow/lef_antenna.tcl
 
@@ -167,7 +167,7 @@ $(TOP)/cts.hash: $(TOP)/place.done $(VIEWS)/views.done FORCE
 	@$(STAMP) $@ $(TOP)/place.hash flow/pre_cts.tcl flow/post_cts.tcl flow/tbe/pre_cts.tcl flow/tbe/post_cts.tcl \
 	    flow/tbe/repair.mk $(LIBS)
 $(TOP)/grt.hash: $(TOP)/cts.done FORCE
-	@$(STAMP) $@ $(TOP)/cts.hash flow/pre_grt.tcl flow/post_grt.tcl
+	@$(STAMP) $@ $(TOP)/cts.hash flow/pre_grt.tcl flow/post_grt.tcl flow/diodes.tcl
 $(TOP)/route.hash: $(TOP)/grt.done FORCE
 	@$(STAMP) $@ $(TOP)/grt.hash
 $(TOP)/final.hash: $(TOP)/route.done $(VIEWS)/tbe_split.gds FORCE
@@ -175,7 +175,7 @@ $(TOP)/final.hash: $(TOP)/route.done $(VIEWS)/tbe_split.gds FORCE
 $(TOP)/eco_spef.hash: $(TOP)/final.done FORCE
 	@$(STAMP) $@ $(TOP)/final.hash
 $(TOP)/eco.hash: $(TOP)/eco_spef.done FORCE
-	@$(STAMP) $@ $(TOP)/eco_spef.hash flow/eco.tcl flow/eco.mk
+	@$(STAMP) $@ $(TOP)/eco_spef.hash flow/eco.tcl flow/eco.mk flow/diodes.tcl
 
 $(TOP)/synth.done: $(TOP)/synth.hash
 	$(top_synth) clean_synth do-yosys-canonicalize do-yosys

@@ -274,6 +274,12 @@ proc upsize_buffers {} {
 }
 puts "eco: [upsize_buffers] buffers upsized for their load"
 
+# Protection diodes (flow/diodes.tcl) where the repair, a port buffer or a
+# delay cell has put a new net between a pin and its diode. They are new
+# cells, legalised with the others below.
+source [file join [file dirname [file normalize [info script]]] diodes.tcl]
+tbe_boundary_diodes $::env(FLOW_VARIANT)
+
 # Only new and resized cells move: the others are locked for the legaliser.
 set locked {}
 foreach inst [$block getInsts] {
@@ -308,6 +314,9 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
+set missing [tbe_boundary_diodes_missing]
+puts "eco: [llength $missing] pins without a diode within their reach after legalising\
+      [lrange $missing 0 9]"
 
 # Wires of changed nets, or of every net once the changed nets are more
 # than ECO_REROUTE_SHARE of the signal nets (1% unless given). The detailed

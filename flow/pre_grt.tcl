@@ -1,42 +1,20 @@
-# antenna protection at the partition's boundary
-# The partition's abstract carries no antenna values, so a net that crosses
-# its edge can break the antenna rule in the GDS while the router's own
-# check passes. Each gate input that the partition drives gets a diode
-# beside its cell; the detailed placement below puts them on free sites.
-# Diodes beside the partition's own input pins stood in the 40 um corridor
-# west of it and left global route with overflow (record R09), so those
-# nets are left to the strict antenna check of the GDS.
+# protection diodes (flow/diodes.tcl) at the level's input ports, at the
+# SRAMs' inputs and, at the top, at the gates that the partition drives;
+# the detailed placement below puts them on free sites. The partition's
+# input diodes stand inside it, beside its pins, where the top's corridor
+# west of it has no room for them (record R09 put them there and left
+# global route with overflow).
+source [file join [file dirname [file normalize [info script]]] diodes.tcl]
 set block [ord::get_db_block]
 set split [$block findInst u_split]
-if {$split ne "NULL"} {
-    set master [[ord::get_db] findMaster sg13g2_antennanp]
-    set sinks 0
-    proc ::tbe_diode {block master name net x y} {
-        set core [$block getCoreArea]
-        set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2000)}]
-        set y [expr {min(max($y, [$core yMin]), [$core yMax] - 4000)}]
-        set diode [odb::dbInst_create $block $master $name]
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect $net
-    }
-    foreach iterm [$split getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {[$load getInst] eq $split || ![$load isInputSignal]} continue
-                lassign [[$load getInst] getLocation] x y
-                ::tbe_diode $block $master "split_out_diode_$sinks" $net $x $y
-                incr sinks
-            }
-        }
-    }
+if {[tbe_boundary_diodes grt]} {
     global_connect
     detailed_placement
     check_placement
-    puts "pre_grt: $sinks diodes at the gates that the partition drives"
 }
+set missing [tbe_boundary_diodes_missing]
+puts "pre_grt: [llength $missing] pins without a diode within their reach after legalising\
+      [lrange $missing 0 9]"
 
 # The corridor west of the partition carries its xs_ nets past the AET's
 # east macro. Global route there ended with 5 overflows in 106,450 nets
