@@ -712,19 +712,34 @@ top's sign-off, own checks and hand-off views read the top's.
 Antennas
 --------
 
-Each level's flow repairs antennas after global routing with diodes. A
-hardened block's abstract from OpenROAD has no antenna values, so at the
-level above, a net that ends on the block's pin shows no gate and the
-router's check passes while the GDS joins that net to the gates inside. Two
-measures cover the partition's boundary at the top. Every gate input that
-the partition drives gets a diode beside its cell before global routing.
-Each signal pin of the partition's abstract carries the gate and diffusion
-area that its net inside reaches (``flow/lef_antenna.tcl``, summed from the
-cells' own LEF: 0.18 um2 of gate behind most inputs), so that the top's
-repair sees the gates behind the partition's inputs and protects the nets
-that end there. Record R10's strict check of the top's GDS, made before the
-abstract carried these values, found ratios up to 874 on such nets. The
-top's hand-off abstract carries the same values for the chip.
+Each level's flow repairs antennas after global routing with diodes. The
+router's antenna check sees neither the wires nor the gates inside a
+hardened block: OpenROAD's abstract of the partition has no antenna values,
+and an SRAM's LEF gives its pin's gate but not the macro's own lower metal,
+which takes up to 41% of the limit. A net that ends on such a pin can pass
+the router's check while the GDS breaks the rule, and a diode protects a
+gate only from the metal layer that joins the two. Before global routing,
+``flow/diodes.tcl`` therefore puts an ``sg13g2_antennanp`` beside each of
+these pins, and the detailed placement puts them on free sites:
+
+- each input port of the level, since each level is a hardened block to
+  the level above: the partition's diodes stand inside it, beside the pins
+  that carry the top's wires, and the top's serve the chip;
+- each input pin of an SRAM, except on nets driven by a tie cell, whose
+  driver stands beside its pins and whose gates share one short net;
+- at the top, each gate input that the partition drives.
+
+The ECO runs the same script again before it legalises its new cells, so
+that a pin that a repair, a port buffer or a delay cell has put on a new
+net gets a diode of its own there too. Diodes that the legaliser moved far
+from their pins still count, within 150 um of a port and 80 um of an SRAM
+or gate pin: the rows behind the partition's 277 north pins, which stand in
+133 um, are full, and the SRAMs' keep-outs hold no cells. Each signal pin
+of the partition's abstract also carries the gate and diffusion area that
+its net inside reaches (``flow/lef_antenna.tcl``, summed from the cells'
+own LEF), so that the top's repair sees them; the top's hand-off abstract
+carries the same values for the chip. The strict antenna check of the
+GDS (``make check-antenna``) judges the result.
 
 Power grid
 ----------
