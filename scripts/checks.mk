@@ -40,7 +40,7 @@ SPLIT_CHECK_NETLIST ?= $(CHECKS)/netlists/tbe_split_$(SPLIT_CHECK_STAGE).v
 endif
 
 .PHONY: check-scripts check-latency check-utilization check-clocks check-flat-timing check-scan check-power-down \
-        check-power-taps power-taps check-antenna check-scripts-selftest check-latency-selftest \
+        check-power-taps power-taps check-antenna check-antenna-split check-scripts-selftest check-latency-selftest \
         check-utilization-selftest check-clocks-selftest check-flat-timing-selftest check-scan-selftest \
         check-power-down-selftest check-power-taps-selftest check-antenna-selftest check-power-down-fault
 
@@ -51,7 +51,7 @@ check-scripts:
 	mkdir -p $(CHECKS); \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-antenna > $(CHECKS)/antenna.log 2>&1 & \
 	antenna=$$!; \
-	for check in latency utilization clocks flat-timing scan power-down power-taps; do \
+	for check in latency utilization clocks flat-timing scan power-down power-taps antenna-split; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || failed="$$failed $$check"; \
 	done; \
 	wait $$antenna || failed="$$failed antenna"; \
@@ -125,6 +125,13 @@ ANTENNA_TIMEOUT ?= 9000
 check-antenna:
 	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/check_antenna.py --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) \
 	    --threads $(ANTENNA_THREADS) --timeout $(ANTENNA_TIMEOUT) --build $(CHECKS)/antenna/$(ANTENNA_TOP)
+
+# The partition's own GDS, which the top's holds as well: its markers then
+# stand on their own, with the partition's coordinates.
+SPLIT_ANTENNA_GDS ?= $(CHECK_ROOT)/build/flow/tbe_split/results/ihp-sg13g2/tbe_split/eco/6_final.gds
+check-antenna-split:
+	$(CHECK_PYTHON) $(CHECK_ROOT)/scripts/check_antenna.py --gds $(SPLIT_ANTENNA_GDS) --top tbe_split \
+	    --threads $(ANTENNA_THREADS) --timeout $(ANTENNA_TIMEOUT) --build $(CHECKS)/antenna/tbe_split
 
 $(CHECKS)/netlists/tbe_$(CHECK_STAGE).v: $(TOP_CHECK).odb
 	mkdir -p $(dir $@)
