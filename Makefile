@@ -48,7 +48,7 @@ top_flow = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/tbe/config.mk WORK_HOME=$(TOP) VER
 # the top's synthesis keeps the partition as a black box and needs no views
 top_synth = $(top_flow) BLOCK_LEFS= BLOCK_SLOW_LIBS= BLOCK_FAST_LIBS= BLOCK_TYP_LIBS= BLOCK_GDS=
 
-FLOORPLAN_SCRIPTS := flow/common.mk flow/pins.tcl flow/pdn.tcl flow/partition_pins.tcl flow/scan_replace.tcl \
+FLOORPLAN_SCRIPTS := flow/common.mk flow/pins.tcl flow/pdn.tcl flow/partition_pins.tcl flow/post_pdn.tcl flow/diodes.tcl flow/scan_replace.tcl \
                      flow/make_tracks.tcl flow/fastroute.tcl
 floorplan = $(PYTHON) flow/floorplan.py --level $(1) --tcl $(2)/macro_placement.tcl --pins $(2)/pin_groups.tcl \
             --outline $(2)/outline.txt

@@ -715,12 +715,12 @@ Antennas
 Each level's flow repairs antennas after global routing with diodes. The
 router's antenna check sees neither the wires nor the gates inside a
 hardened block: OpenROAD's abstract of the partition has no antenna values,
-and an SRAM's LEF gives its pin's gate but not the macro's own lower metal,
-which takes up to 41% of the limit. A net that ends on such a pin can pass
+and an SRAM's LEF gives its pin's gate but not the macro's own metal
+behind the pin. A net that ends on such a pin can pass
 the router's check while the GDS breaks the rule, and a diode protects a
-gate only from the metal layer that joins the two. Before global routing,
-``flow/diodes.tcl`` therefore puts an ``sg13g2_antennanp`` beside each of
-these pins, and the detailed placement puts them on free sites:
+gate only from the metal layer that joins the two. ``flow/diodes.tcl``
+therefore puts an ``sg13g2_antennanp`` beside each of
+these pins:
 
 - each input port of the level, since each level is a hardened block to
   the level above: the partition's diodes stand inside it, beside the pins
@@ -729,17 +729,28 @@ these pins, and the detailed placement puts them on free sites:
   driver stands beside its pins and whose gates share one short net;
 - at the top, each gate input that the partition drives.
 
-The ECO runs the same script again before it legalises its new cells, so
-that a pin that a repair, a port buffer or a delay cell has put on a new
-net gets a diode of its own there too. Diodes that the legaliser moved far
-from their pins still count, within 150 um of a port and 80 um of an SRAM
-or gate pin: the rows behind the partition's 277 north pins, which stand in
-133 um, are full, and the SRAMs' keep-outs hold no cells. Each signal pin
-of the partition's abstract also carries the gate and diffusion area that
+The ports' diodes are placed after the power grid, before any cell, each
+on the free site nearest its pin (the partition's farthest 25.4 um away,
+where its 277 north pins stand in 133 um), and stay fixed to the end of
+the flow. The port buffers of global placement take them onto their own
+nets, and global route joins them to their ports again. Diodes legalised
+among the placed cells instead, as in record R24, ended up to 106 um from
+the partition's north pins, and the top's wires then reached the input
+gates behind those pins with no diode joined on Metal3 and Metal4. The
+other diodes are put in before global routing and the detailed placement
+puts them on free sites; the SRAMs' keep-outs hold no cells, so those of
+the SRAM inputs stand 24 to 54 um from their pins. The ECO runs the same
+script again before it legalises its new cells, so that a pin that a
+repair, a port buffer or a delay cell has put on a new net gets its diode
+there too; a diode within 150 um of a port and 80 um of an SRAM or gate
+pin counts as present.
+
+Each signal pin of the partition's abstract also carries the gate and diffusion area that
 its net inside reaches (``flow/lef_antenna.tcl``, summed from the cells'
 own LEF), so that the top's repair sees them; the top's hand-off abstract
-carries the same values for the chip. The strict antenna check of the
-GDS (``make check-antenna``) judges the result.
+carries the same values for the chip. The strict antenna checks of both
+levels' GDS (``make check-antenna``, ``make check-antenna-split``) judge
+the result.
 
 Power grid
 ----------

@@ -1,9 +1,11 @@
-# protection diodes (flow/diodes.tcl) at the level's input ports, at the
-# SRAMs' inputs and, at the top, at the gates that the partition drives;
-# the detailed placement below puts them on free sites. The partition's
-# input diodes stand inside it, beside its pins, where the top's corridor
-# west of it has no room for them (record R09 put them there and left
-# global route with overflow).
+# protection diodes (flow/diodes.tcl): the diodes that the floorplan put
+# beside the level's input ports join their ports' nets again, which the
+# port buffers took them off; the clock ports, the SRAMs' inputs and, at the
+# top, the gates that the partition drives get theirs here, and the detailed
+# placement below puts them on free sites. The partition's input diodes
+# stand inside it, beside its pins, where the top's corridor west of it has
+# no room for them (record R09 put them there and left global route with
+# overflow).
 source [file join [file dirname [file normalize [info script]]] diodes.tcl]
 set block [ord::get_db_block]
 set split [$block findInst u_split]
