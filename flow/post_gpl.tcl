@@ -54,6 +54,13 @@ foreach blockage [$block getBlockages] {
         lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
+# fixed cells, such as the ports' diodes of the floorplan (flow/diodes.tcl)
+foreach inst [$block getInsts] {
+    if {[$inst isFixed]} {
+        set box [$inst getBBox]
+        lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 # row segments within reach of each edge
 set edge_rows [dict create north {} south {} west {} east {}]
 foreach row [$block getRows] {
