@@ -508,6 +508,15 @@ timing. Area is the cell area without macros.
      -
      - 0
      - 1.945
+   * - R24
+     - both
+     - protection diodes at the input ports, SRAM inputs and gates that the partition drives; both levels built from an empty folder by make signoff at 93c1131 (partition SIGNOFF PASS; top SIGNOFF OPEN: ir, slack, clocks, electrical, goals); strict antenna check of the top: 4 partition input gates over, behind diodes legalised far from the north pins; sign-off timing of the top
+     - -1.985
+     - -382.8
+     - -0.096
+     - 0
+     - 0
+     - 1.947
 
 Records:
 
@@ -536,3 +545,4 @@ Records:
    r21-apb-response-north-pins-peak-workload
    r22-peak-workload-columns
    r23-peak-power-workload
+   r24-boundary-diodes
