@@ -109,7 +109,8 @@ foreach entry $buffers {
         for {set step 0} {$step * $site <= $reach && !$done} {incr step} {
             foreach sign {1 -1} {
                 set x [expr {$rx1 + (($ideal - $rx1) / $site + $sign * $step) * $site}]
-                set x2 [expr {$x + $width}]
+                # two sites to spare, for the resizer's upsizing after this
+                set x2 [expr {$x + $width + 2 * $site}]
                 if {$x < $rx1 || $x2 > $rx2} continue
                 set free 1
                 foreach span $spans {
