@@ -733,7 +733,8 @@ The ports' diodes are placed after the power grid, before any cell, each
 on the free site nearest its pin (the partition's farthest 25.4 um away,
 where its 277 north pins stand in 133 um), and stay fixed to the end of
 the flow. The port buffers of global placement take them onto their own
-nets, and global route joins them to their ports again. Diodes legalised
+nets, and global route joins them to their ports again; at the top, the
+port buffers that are locked beside their pins keep off them. Diodes legalised
 among the placed cells instead, as in record R24, ended up to 106 um from
 the partition's north pins, and the top's wires then reached the input
 gates behind those pins with no diode joined on Metal3 and Metal4. The

@@ -217,6 +217,22 @@ again. The partition's ECO in that trial ended at setup +0.351 ns and hold
 +0.035 / +0.030 ns (slow / fast) on its own extraction, against +0.159
 and +0.152 / +0.033 in R24's.
 
+At the top, the CI dry run at 14364db stopped in the detailed placement:
+the port buffers, which ``flow/post_gpl.tcl`` puts on free sites beside
+their pins and locks, lay on 127 of the reserved diodes. They now keep off
+fixed cells (b9089d6). The next dry run stopped there too, on two
+neighbouring port buffers that the resizer had grown to ``sg13g2_buf_2``
+into each other, now that the diodes take the row next to the pins; each
+buffer now keeps two free sites to its right (8642205). The top has been
+placed with the reserved diodes only in CI's runs, which reserve 127 port
+diodes, the farthest 13.1 um from its pin, and place all 289 port buffers
+by their pins.
+
+A CI dry run with an empty HOME on a clean worktree passed at 8642205 in
+about 28 minutes (bench with coverage and mutants 362 s, the top's
+placement 966 s), with the same mutant survivors; one at e833e66, before
+the reservation, passed too.
+
 Not done
 --------
 

@@ -26,9 +26,10 @@ activity of the case `peak_power`: the peak workload with the highest power
 measured (bench run `test=workload +case=peak_power`). The throughput
 figure comes from the case `workload`, the peak workload with the lowest
 throughput measured. Since R24 the flow places the ports' diodes at the
-floorplan, fixed beside their pins (14364db); that has been run only on the
-partition, to its ECO, and not through the top, so the layout figures
-below do not include it.
+floorplan, fixed beside their pins (14364db, with the top's port buffers
+kept clear of them in b9089d6 and 8642205); that has been run on the
+partition to its ECO and on the top through placement in CI, not through
+the top's routing, so the layout figures below do not include it.
 
 The partition `tbe_split` is signed off: SIGNOFF PASS with 27 checks
 after its post-route ECO, and `lock` in the main checkout (R24). The top is
@@ -44,7 +45,7 @@ antenna check of the top's GDS, which sign-off does not make, finds four
 partition input gates over the limit (up to 641.0 on Metal4). Figures
 below come from the builds named in the Source column, layout and sign-off
 figures from R24 at 93c1131 unless named otherwise; bench, coverage and
-mutant figures from the CI dry run at 14364db.
+mutant figures from the CI dry run at 8642205.
 
 ## Targets and results
 
@@ -70,7 +71,7 @@ mutant figures from the CI dry run at 14364db.
 | Antennas, strict check of the GDS | ratio at most 200 (up to 220 may stand) | `tbe`: 4 input gates of the partition over, up to 641.0 on Metal4 and 289.2 on Metal3; no SRAM pin or net of the top's own over 220; `tbe_split` alone: passes, 202.4 at most | `make check-antenna`, `make check-antenna-split`, R24 |
 | Bench | every run passes | 12 of 12 | `signoff run --only bench` |
 | Coverage | 90% lines and branches | passes | `signoff run --only coverage` |
-| Mutants, `tbe` | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI dry run at 14364db |
+| Mutants, `tbe` | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI dry run at 8642205 |
 | Mutants, `tbe_split` | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | R10, again in R14 |
 
 ## What is closed and what is open
@@ -145,7 +146,7 @@ Open, each with its row in `signoff/pending`:
 - Wide-band throughput is 32.28%: ended entries are read again until a
   compaction, and each wide band waits for its last merge pass.
 - Mutant survivors, none of which changes an output. At the top (CI dry run
-  at 14364db, the same survivors as at 4c870cc): the partition clock gate's test pin stuck at 1 (the
+  at 8642205, the same survivors as at 4c870cc): the partition clock gate's test pin stuck at 1 (the
   partition's clock then runs while it is off, which only an internal check
   could see, and the bench may not reach inside the design), bit 1 of the
   power controller's reset count inverted (the count still takes 16 and 2
@@ -180,8 +181,8 @@ Open, each with its row in `signoff/pending`:
   run's first scan count to its 8,000th, with `live_count` up to 400 and
   `count_survive` set) shows no difference in any output or in those five
   registers.
-- CI takes 26 to 50 minutes, above the 20 minutes aimed at (50 minutes at
-  074ee72 beside both levels' sign-off).
+- CI takes 26 to 50 minutes, above the 20 minutes aimed at (about 28
+  minutes alone at 8642205).
 - `make signoff` has not passed. In R24 it ran from an empty folder at
   93c1131 through both levels, both ECOs, both sign-off runs and the own
   scripts to its end at 11 threads in about 3 hours 15 minutes (the
@@ -211,9 +212,9 @@ It runs the model's unit tests, the bench, coverage and mutants through
 `signoff`, the self-tests of the floorplan check, the own scripts and the
 hand-off checks, the latency measurement, both levels through placement with
 their checks, `signoff run --early` on both levels, and the floorplan check.
-On a clean clone at 074ee72, beside both levels' sign-off, it passed in
-about 50 minutes (the bench with coverage and mutants 476 s, the top's
-placement 1,897 s, the partition's 352 s; R23).
+On a clean clone at 8642205, with an empty HOME, it passed in about 28
+minutes (the bench with coverage and mutants 362 s, the top's placement
+966 s, the partition's 144 s; R24).
 
 | Target | Result |
 |---|---|
