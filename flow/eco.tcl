@@ -49,6 +49,14 @@ if {$later_round} {
 read_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(TBE_SDC)
+# Sign-off's modes drive every input, the clock ports too, with sg13g2_buf_2.
+# The partition's flow mode gives its data inputs a transition and leaves its
+# clock port ideal, since the timing views written from it would count a
+# driving cell into every arc; the ECO copies the base's SDC and writes none
+# of its own, so the views don't see this. At the top it repeats the SDC.
+# With the clock port ideal, a partition hold path between the clock port's
+# two branches read 0.045 ns better than sign-off (record R25).
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_propagated_clock [all_clocks]
 read_parasitics
 report_eco before
