@@ -687,7 +687,11 @@ Repair before routing works on estimated wires, and the partition's
 extracted wires put eight clock-gate enables 4% over the slew limit. Each
 level's routed database is therefore repaired once more on sign-off's
 extraction of every corner, with a setup margin of 0.1 ns and a hold margin
-of 0.03 ns, and every port that meets logic gets a buffer. At the top the
+of 0.03 ns, and every port that meets logic gets a buffer. The ECO drives
+every input, the clock ports too, with sign-off's ``sg13g2_buf_2``: the
+partition's flow constraints leave its clock port ideal for the timing
+views, and with it ideal the partition's ECO read a hold path between the
+clock port's two branches 0.045 ns better than sign-off (record R25). At the top the
 setup repair takes every failing endpoint, where the repair after the tree
 takes the worst 2% (record R19: -0.070 ns against -1.000 ns by the ECO's
 own timing). Only new and resized cells move; where some new cells find no
@@ -751,7 +755,13 @@ its net inside reaches (``flow/lef_antenna.tcl``, summed from the cells'
 own LEF), so that the top's repair sees them; the top's hand-off abstract
 carries the same values for the chip. The strict antenna checks of both
 levels' GDS (``make check-antenna``, ``make check-antenna-split``) judge
-the result.
+the result: on record R25's layouts both pass, the top with two notes of
+200.3 on Metal2 (within the 220 that may stand) and the partition with
+none over 200. A probe that adds a 200 um wire on each input pin of the
+partition's GDS (``scripts/pin_wires.tcl``, ``scripts/pin_wires.py``) still
+finds one gate over, the input buffer of ``xs_slope[22]`` at 289.9 on
+Metal2: its diode stands at the pin but is joined above Metal2. The top's
+wire to that pin gives no marker.
 
 Power grid
 ----------

@@ -517,6 +517,15 @@ timing. Area is the cell area without macros.
      - 0
      - 0
      - 1.947
+   * - R25
+     - both
+     - port diodes reserved at the floorplan; both levels built by make signoff (partition ECO on and top from its tree at 3f095d3, the stages before at ffb871c from an empty folder); the partition's ECO drives its inputs as sign-off does (partition SIGNOFF PASS; top SIGNOFF OPEN: ir, slack, clocks, electrical, goals); strict antenna checks of both levels pass; sign-off timing of the top
+     - -1.042
+     - -48.75
+     - -0.175
+     - 0
+     - 0
+     - 1.947
 
 Records:
 
@@ -546,3 +555,4 @@ Records:
    r22-peak-workload-columns
    r23-peak-power-workload
    r24-boundary-diodes
+   r25-reserved-port-diodes

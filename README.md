@@ -10,7 +10,7 @@ IHP SG13G2 at 140 MHz, with 16 SRAM macros and an intersection splitter
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![tbe after its post-route ECO in R24, cells coloured by unit](runs/img/r24_tbe_eco.png)
+![tbe after its post-route ECO in R25, cells coloured by unit](runs/img/r25_tbe_eco.png)
 
 **Status: not signed off.** The RTL is frozen at commit 29103f9 with
 `SORT_WIDTH` 6. Its register file takes an APB access's response also while
@@ -18,57 +18,56 @@ the access waits, so that an access set up at the edge that releases the
 register domain's reset returns its data and error; the bench's first
 accesses after power-on and after each APB reset check that. The APB and
 power pins are on the north edge. Both levels carry protection diodes
-beside each input port, each SRAM input and, at the top, each gate that the
-partition drives. Both levels were built from an empty build folder at
-93c1131 by `make -j2 signoff NUM_CORES=11 SIGNOFF_ARGS=--record` in R24,
-in about 3 hours 15 minutes, and signed off, with power and IR taken at the
-activity of the case `peak_power`: the peak workload with the highest power
-measured (bench run `test=workload +case=peak_power`). The throughput
-figure comes from the case `workload`, the peak workload with the lowest
-throughput measured. Since R24 the flow places the ports' diodes at the
-floorplan, fixed beside their pins (14364db, with the top's port buffers
-kept clear of them in b9089d6 and 8642205); that has been run on the
-partition to its ECO and on the top through placement in CI, not through
-the top's routing, so the layout figures below do not include it.
+beside each input port (placed at the floorplan, fixed beside their pins),
+each SRAM input and, at the top, each gate that the partition drives. Both
+levels were built by `make -j2 signoff NUM_CORES=11 SIGNOFF_ARGS=--record`
+in R25: from an empty build folder at ffb871c through the syntheses, the
+partition's ECO and the top's placement, then at 3f095d3, whose ECO drives
+the inputs as sign-off does, from the partition's ECO and the top's clock
+tree on. Both were signed off, with power and IR taken at the activity of
+the case `peak_power`: the peak workload with the highest power measured
+(bench run `test=workload +case=peak_power`). The throughput figure comes
+from the case `workload`, the peak workload with the lowest throughput
+measured.
 
 The partition `tbe_split` is signed off: SIGNOFF PASS with 27 checks
-after its post-route ECO, and `lock` in the main checkout (R24). The top is
-not: after its post-route ECO its sign-off passes 25 checks, among them
+after its post-route ECO, and `lock` in the main checkout (R25). The top is
+not: after its post-route ECO its sign-off passes 24 checks, among them
 `routing`, `lvs`, `drc`, `levels`, `rtl`, `equiv`, `antenna`, `power` and
-gate-level simulation. Open on their pending rows are the static drop on
-VSS (1.2533% against 1.2 at 213.3 mW), setup at the slow corner (-1.985 ns,
-440 endpoints in the sort unit's merge queues), hold on AET SRAM
-write-data pins (-0.013 / -0.050 / -0.096 ns), clock slew in the AET's
-gated subtrees (472 ps on 35 pins), 8 slew and 42 capacitance pins at the
-slow corner, and the throughput goal (64.35% against 90). The strict
-antenna check of the top's GDS, which sign-off does not make, finds four
-partition input gates over the limit (up to 641.0 on Metal4). Figures
-below come from the builds named in the Source column, layout and sign-off
-figures from R24 at 93c1131 unless named otherwise; bench, coverage and
-mutant figures from the CI dry run at 8642205.
+gate-level simulation, and `lock` passes in the main checkout. Open on
+their pending rows are the static drop on VSS (1.2397% against 1.2 at
+212.8 mW), setup at the slow corner (-1.042 ns, 173 endpoints, most in the
+AET and the sort unit's merge queues), hold on AET SRAM write-data pins
+(-0.074 / -0.155 / -0.175 ns), clock slew (343 ps on 12 pins), 15 slew
+and 36 capacitance pins at the slow corner, and the throughput goal
+(64.35% against 90). The strict antenna checks of both levels' GDS, which
+sign-off does not make, pass. Figures below come from the builds named in
+the Source column, layout and sign-off figures from R25 at 3f095d3 unless
+named otherwise; bench, coverage and mutant figures from the CI dry run at
+8642205.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, `tbe`, sign-off | met | -1.985 ns slow (440 endpoints), +1.509 typical, +2.391 fast, after the post-route ECO; base before it: -6.603 slow on sign-off's extraction | R24 |
-| Hold, `tbe`, sign-off | met | -0.013 ns slow, -0.050 typical, -0.096 fast, after the post-route ECO; base before it: -0.538 slow, -0.430 fast | R24 |
-| Setup and hold, flat across both levels | met | setup -2.182 ns slow, +2.387 fast; hold -0.052 ns slow, -0.173 fast | `make check-flat-timing`, R24 |
-| Clock skew between related registers | at most 0.5 ns | 0.944 ns setup and 1.014 hold (slow), 0.591 and 0.662 (fast) | `make check-clocks`, R24 |
-| Setup, `tbe_split`, sign-off | met | +0.008 ns slow (record pin `xs_slope[23]` to `u_pairs`), +1.949 typical, +3.002 fast | R24 |
-| Hold, `tbe_split`, sign-off | met | +0.132 ns slow, +0.090 typical, +0.022 fast | R24 |
-| Sign-off, `tbe_split` | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, `lock` passed in the main checkout, record renewed | R24 |
-| Sign-off, `tbe` | SIGNOFF PASS | not reached: SIGNOFF OPEN after the post-route ECO, 25 checks passed; open `ir`, `slack`, `electrical`, `clocks`, `goals`, each on its pending row; record row renewed | R24 |
+| Setup, `tbe`, sign-off | met | -1.042 ns slow (173 endpoints), +1.566 typical, +2.383 fast, after the post-route ECO; base before it: -5.121 slow on sign-off's extraction | R25 |
+| Hold, `tbe`, sign-off | met | -0.074 ns slow, -0.155 typical, -0.175 fast, after the post-route ECO; base before it: -0.714 slow, -0.410 fast | R25 |
+| Setup and hold, flat across both levels | met | setup -1.164 ns slow, +2.373 fast; hold -0.122 ns slow, -0.203 fast | `make check-flat-timing`, R25 |
+| Clock skew between related registers | at most 0.5 ns | 1.065 ns setup and 1.181 hold (slow), 0.774 and 0.818 (fast) | `make check-clocks`, R25 |
+| Setup, `tbe_split`, sign-off | met | +0.327 ns slow (record pin `xs_slope[23]` to `u_pairs`), +2.066 typical, +2.973 fast | R25 |
+| Hold, `tbe_split`, sign-off | met | +0.087 ns slow, +0.038 typical, +0.021 fast | R25 |
+| Sign-off, `tbe_split` | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, `lock` passed in the main checkout, record renewed | R25 |
+| Sign-off, `tbe` | SIGNOFF PASS | not reached: SIGNOFF OPEN after the post-route ECO, 24 checks passed and `lock` in the main checkout; open `ir`, `slack`, `electrical`, `clocks`, `goals`, each on its pending row; record row renewed | R25 |
 | Peak-workload throughput | at least 90% | 64.35%, on a peak workload of columns moving in antiphase with 70.1% of its vertex bands crossed, the lowest of 800 draws (64.35 to 68.96%); the lowest measured, not a bound | bench `workload` at 7ccf7d4, R22 |
 | Pin edges, `tbe` | edge input west, trapezoids east, APB and power north | as specified; the floorplan check passes on the placed database | `make check-floorplan`, R24 |
 | Wide-band throughput | | 32.28% | bench `wide`, R05 |
-| Latency, band within sorter width | at most 30 cycles | 26 cycles | `make check-latency`, R24 |
+| Latency, band within sorter width | at most 30 cycles | 26 cycles | `make check-latency`, R25 |
 | Cells, `tbe` | about 25,000 (bar 75,000) | 79,325 at synthesis (R22), 107,396 placed (R10); size check passes | R22 |
 | Cells, `tbe_split` | about 6,000 (bar 18,000) | 15,205 at synthesis, 20,539 placed; size check passes | R10 |
-| Utilisation, `tbe` | 47%, outline 2:1 | core 3696.96 x 1848.42 um, derived for 47.09% from the synthesis of 8011663; 52.9% of it once placed and routed, with scan, trees and repair | `doc/plan.rst`, `make check-utilization`, R24 |
-| Static IR drop | 1.2% at `tbe`, 0.4% at `tbe_split` | not met at `tbe`: VSS 1.2533% (15 mV at the partition's centre), VDD 0.889%, VDD_SW 0.002% at five taps a rail; `tbe_split` 0.161% (VDD_SW), 0.178% (VSS); with the activity of the case `peak_power` (213.3 mW at the top, 30.69 at the partition) | R24 |
-| Power at the peak workload | | 213.3 mW at the top with the partition, on the case `peak_power` (R24's layout); on R22's layout the case gave 213.49 mW, the highest of the four draws that the power check measured (212.8 to 213.5 mW) after 840 draws were ranked by gate-level toggles (R23) | R24 |
-| Antennas, strict check of the GDS | ratio at most 200 (up to 220 may stand) | `tbe`: 4 input gates of the partition over, up to 641.0 on Metal4 and 289.2 on Metal3; no SRAM pin or net of the top's own over 220; `tbe_split` alone: passes, 202.4 at most | `make check-antenna`, `make check-antenna-split`, R24 |
+| Utilisation, `tbe` | 47%, outline 2:1 | core 3696.96 x 1848.42 um, derived for 47.09% from the synthesis of 8011663; 52.8% of it once placed and routed, with scan, trees and repair | `doc/plan.rst`, `make check-utilization`, R25 |
+| Static IR drop | 1.2% at `tbe`, 0.4% at `tbe_split` | not met at `tbe`: VSS 1.2397% (14.9 mV at the partition's centre), VDD 0.873%, VDD_SW 0.002% at five taps a rail; `tbe_split` 0.131% (VDD_SW), 0.134% (VSS); with the activity of the case `peak_power` (212.8 mW at the top, 30.36 at the partition) | R25 |
+| Power at the peak workload | | 212.8 mW at the top with the partition, on the case `peak_power` (R25's layout); on R22's layout the case gave 213.49 mW, the highest of the four draws that the power check measured (212.8 to 213.5 mW) after 840 draws were ranked by gate-level toggles (R23) | R25 |
+| Antennas, strict check of the GDS | ratio at most 200 (up to 220 may stand) | passes at both levels: `tbe` one gate at 200.3 on Metal2 (in lane 0), none over 220; `tbe_split` alone none over 200 | `make check-antenna`, `make check-antenna-split`, R25 |
 | Bench | every run passes | 12 of 12 | `signoff run --only bench` |
 | Coverage | 90% lines and branches | passes | `signoff run --only coverage` |
 | Mutants, `tbe` | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI dry run at 8642205 |
@@ -88,53 +87,55 @@ equal to the RTL), `equiv`, structure, crossings, gate-level simulation,
 antenna, power, placement, grid and constraint checks, the size bar, the
 latency bound, the own sign-off scripts with their self-tests, and the
 hand-off and sign-off targets (R21), with power measured again at the
-activity of the peak workload with the highest power measured (R23), and
+activity of the peak workload with the highest power measured (R23),
 both levels built again with protection diodes at the hardened blocks'
-pins and signed off (R24).
+pins and signed off (R24), and both built again with the ports' diodes
+fixed at the floorplan, the partition signed off and the strict antenna
+checks of both levels' GDS passing (R25).
 
 Open, each with its row in `signoff/pending`:
 
-- Top `ir`: the static drop on VSS is 1.2533% against 1.2 (15 mV at the
-  partition's centre) at 213.3 mW, the power of the case `peak_power`;
-  VDD 0.889% and VDD_SW 0.002% pass (R24). The drop follows the power:
+- Top `ir`: the static drop on VSS is 1.2397% against 1.2 (14.9 mV at the
+  partition's centre) at 212.8 mW, the power of the case `peak_power`;
+  VDD 0.873% and VDD_SW 0.002% pass (R25). The drop follows the power:
   R22's case `workload` gave 1.158% at 202.04 mW. No grid change has been
   made for it.
-- Top timing: setup -1.985 ns at the slow corner (440 endpoints in the
-  sort unit's merge queues; met at the typical and fast corners) and hold
-  -0.013 / -0.050 / -0.096 ns (slow / typical / fast, 1 to 27 endpoints)
-  on AET SRAM write-data pins, after one ECO round; the ECO held back 56
-  hold endpoints in the merge queues for their setup slack (R24; R22:
-  setup -2.241, hold -0.109 / -0.138 / -0.128).
-- Top `electrical`: 8 pins over the slew limit (up to 2.94 ns in the sort
-  unit's merge) and 42 over the capacitance limit (up to 401 fF, a merge
-  driver and AET hold cells at SRAM pins) at the slow corner, 16 and 2
-  capacitance pins at the typical and fast corners, and one AET SRAM
-  write-data pin over the slew limit there (R24).
-- Top `clocks`: clock slew 472 ps against 150 on 35 pins at the typical
-  corner, on leaf nets under the AET's cloned clock gates; port skew
-  passes. `make check-clocks` gives 0.944 ns of setup skew (within the
-  lane unit) and 1.014 ns of hold skew (from the partition's queue to the
-  scheduler) at the slow corner (R24; R22: 2.351 and 2.355 in the AET). A
+- Top timing: setup -1.042 ns at the slow corner (173 endpoints: 47 at
+  the AET's table registers, 38 in the sort unit's merge queues, 20 at the
+  AET's pack select, the rest in the scheduler, lane 1 and elsewhere; met
+  at the typical and fast corners) and hold -0.074 / -0.155 / -0.175 ns
+  (slow / typical / fast, 2 to 21 endpoints) on AET SRAM write-data pins,
+  after one ECO round; the ECO's own timing ended at +0.037 ns slow setup
+  and -0.126 ns fast hold, with one hold endpoint held back for its setup
+  slack (R25; R24: setup -1.985, hold -0.013 / -0.050 / -0.096).
+- Top `electrical`: 15 pins over the slew limit (up to 2.91 ns in the
+  AET) and 36 over the capacitance limit (up to 448 fF, the AET's
+  `macro_q` registers) at the slow corner, 12 and 4 capacitance pins at
+  the typical and fast corners, and one AET SRAM write-data pin over the
+  slew limit there (R25).
+- Top `clocks`: clock slew 343 ps against 150 on 12 pins at the typical
+  corner (R25; R24: 472 ps on 35 pins under the AET's cloned clock gates);
+  port skew passes. `make check-clocks` gives 1.065 ns of setup skew
+  (within the lane unit) and 1.181 ns of hold skew (from the partition's
+  queue to the scheduler) at the slow corner (R25; R22: 2.351 and 2.355 in
+  the AET). A
   trial that also splits a clock gate's loads across a macro row left 4
   clock pins over 150 ps at global route against 68, with setup 1.1 ns
   worse there; it is not in the build (R22).
-- Flat timing across both levels: setup -2.182 ns slow, hold -0.052 ns
-  slow and -0.173 ns fast (R24).
-- Utilisation: 52.9% of the core against 47% (R24). The outline was sized
+- Flat timing across both levels: setup -1.164 ns slow, hold -0.122 ns
+  slow and -0.203 ns fast (R25).
+- Utilisation: 52.8% of the core against 47% (R25). The outline was sized
   from the synthesised cells, and scan, reset trees, the clock tree and
   repair added 43% to them.
-- The strict antenna check of R24's top GDS finds four input gates of the
-  partition over the limit, up to 641.0 on Metal4 (one also at 289.2 on
-  Metal3). They are delay cells 16 to 28 um behind the partition's north
-  pins, whose diodes the legaliser had put 69 to 101 um away where the rows
-  behind those pins were full. No SRAM pin of either level and no net of
-  the top's own is over 220, and the partition's own GDS passes. The flow
-  now reserves the ports' diodes at the floorplan (14364db); on the
+- A weakness that the strict antenna check does not show: on the
   partition alone, with a 200 um wire added on each input pin
-  (`scripts/pin_wires.tcl`, `scripts/pin_wires.py`), that left 1 gate over
-  (289.9 on Metal2) against 14 on Metal4 and 3 on Metal2 and Metal3 on
-  R24's partition. The top has not been
-  built with it.
+  (`scripts/pin_wires.tcl`, `scripts/pin_wires.py`), the input buffer of
+  `xs_slope[22]` is at 289.9 on Metal2, since its diode is joined above
+  Metal2 (R25). The top's wire to that pin gives no marker; a top route
+  that reached the pin with a long Metal2 wire could.
+- 21 AET SRAM input pins at global route, and 23 in the ECO, got their
+  diodes more than 80 um away (R25). They gave no marker in the top's
+  strict check; they were not looked at one by one.
 - Throughput: 64.35% against 90% on the peak workload (two tiles of
   polygon columns that move left and right in antiphase with their
   neighbours, every band full and 70.1% of vertex bands crossed), the
@@ -183,18 +184,17 @@ Open, each with its row in `signoff/pending`:
   registers.
 - CI takes 26 to 50 minutes, above the 20 minutes aimed at (about 28
   minutes alone at 8642205).
-- `make signoff` has not passed. In R24 it ran from an empty folder at
-  93c1131 through both levels, both ECOs, both sign-off runs and the own
-  scripts to its end at 11 threads in about 3 hours 15 minutes (the
-  partition through its clock tree in an invocation just before, with the
-  same inputs), failing on the top's sign-off and the own scripts. In R22,
-  with other runs beside it, the top's sign-off ended 5 hours 38 minutes
-  after the start.
-- The own scripts ran on R24's ECO databases: flat timing, clock skew,
-  utilisation and the strict antenna check of the top's GDS fail, each on
-  its pending row; latency, scan flush, power-down and IR taps pass. The
-  partition's strict antenna check, now part of them, was run by hand on
-  R24's partition GDS and passes.
+- `make signoff` has not passed. In R25 it ran at 3f095d3 from the
+  partition's ECO and the top's clock tree to its end at 11 threads in 3
+  hours 3 minutes, after an invocation at ffb871c that had built the
+  stages before from an empty folder in an hour; in R24 it ran from an
+  empty folder at 93c1131 in about 3 hours 15 minutes. Both failed on the
+  top's sign-off and the own scripts. In R22, with other runs beside it,
+  the top's sign-off ended 5 hours 38 minutes after the start.
+- The own scripts ran on R25's ECO databases: flat timing, clock skew and
+  utilisation fail, each on its pending row; latency, scan flush,
+  power-down, IR taps and the strict antenna checks of both levels' GDS
+  pass.
 
 ## Building and testing
 
