@@ -204,6 +204,11 @@ as in R24's trial with fixed port diodes: the input buffer of
 that pin gives no marker; a top that reached the pin with a long Metal2
 wire could.
 
+A CI dry run with an empty HOME on a clean worktree passed at 176e489 in
+about 30 minutes (bench with coverage and mutants 352 s, the top's
+placement 1,083 s, the partition's 136 s), with the same mutant survivors
+as at 8642205.
+
 Not done
 --------
 

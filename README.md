@@ -44,7 +44,7 @@ and 36 capacitance pins at the slow corner, and the throughput goal
 sign-off does not make, pass. Figures below come from the builds named in
 the Source column, layout and sign-off figures from R25 at 3f095d3 unless
 named otherwise; bench, coverage and mutant figures from the CI dry run at
-8642205.
+176e489.
 
 ## Targets and results
 
@@ -70,7 +70,7 @@ named otherwise; bench, coverage and mutant figures from the CI dry run at
 | Antennas, strict check of the GDS | ratio at most 200 (up to 220 may stand) | passes at both levels: `tbe` one gate at 200.3 on Metal2 (in lane 0), none over 220; `tbe_split` alone none over 200 | `make check-antenna`, `make check-antenna-split`, R25 |
 | Bench | every run passes | 12 of 12 | `signoff run --only bench` |
 | Coverage | 90% lines and branches | passes | `signoff run --only coverage` |
-| Mutants, `tbe` | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI dry run at 8642205 |
+| Mutants, `tbe` | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | CI dry run at 176e489 |
 | Mutants, `tbe_split` | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | R10, again in R14 |
 
 ## What is closed and what is open
@@ -147,7 +147,7 @@ Open, each with its row in `signoff/pending`:
 - Wide-band throughput is 32.28%: ended entries are read again until a
   compaction, and each wide band waits for its last merge pass.
 - Mutant survivors, none of which changes an output. At the top (CI dry run
-  at 8642205, the same survivors as at 4c870cc): the partition clock gate's test pin stuck at 1 (the
+  at 176e489, the same survivors as at 8642205 and 4c870cc): the partition clock gate's test pin stuck at 1 (the
   partition's clock then runs while it is off, which only an internal check
   could see, and the bench may not reach inside the design), bit 1 of the
   power controller's reset count inverted (the count still takes 16 and 2
@@ -182,8 +182,8 @@ Open, each with its row in `signoff/pending`:
   run's first scan count to its 8,000th, with `live_count` up to 400 and
   `count_survive` set) shows no difference in any output or in those five
   registers.
-- CI takes 26 to 50 minutes, above the 20 minutes aimed at (about 28
-  minutes alone at 8642205).
+- CI takes 26 to 50 minutes, above the 20 minutes aimed at (about 30
+  minutes alone at 176e489).
 - `make signoff` has not passed. In R25 it ran at 3f095d3 from the
   partition's ECO and the top's clock tree to its end at 11 threads in 3
   hours 3 minutes, after an invocation at ffb871c that had built the
@@ -212,9 +212,9 @@ It runs the model's unit tests, the bench, coverage and mutants through
 `signoff`, the self-tests of the floorplan check, the own scripts and the
 hand-off checks, the latency measurement, both levels through placement with
 their checks, `signoff run --early` on both levels, and the floorplan check.
-On a clean clone at 8642205, with an empty HOME, it passed in about 28
-minutes (the bench with coverage and mutants 362 s, the top's placement
-966 s, the partition's 144 s; R24).
+On a clean clone at 176e489, with an empty HOME, it passed in about 30
+minutes (the bench with coverage and mutants 352 s, the top's placement
+1,083 s, the partition's 136 s; R25).
 
 | Target | Result |
 |---|---|
