@@ -24,7 +24,7 @@ levels were built by `make -j2 signoff NUM_CORES=11 SIGNOFF_ARGS=--record`
 in R25: from an empty build folder at ffb871c through the syntheses, the
 partition's ECO and the top's placement, then at 3f095d3, whose ECO drives
 the inputs as sign-off does, from the partition's ECO and the top's clock
-tree on. Both were signed off, with power and IR taken at the activity of
+tree on. Both went through sign-off, with power and IR taken at the activity of
 the case `peak_power`: the peak workload with the highest power measured
 (bench run `test=workload +case=peak_power`). The throughput figure comes
 from the case `workload`, the peak workload with the lowest throughput
